@@ -95,6 +95,9 @@ module lce #(
     wire        sweep_done;
     wire        framing_error;
     wire        descriptor_error;
+    // the A1 overrun flag taps this pulse, which has no load in A0
+    (* keep *)
+    wire        reject_end_of_log;
     wire        accept_en = start & sweep_done;
 
     lce_regs u_regs (
@@ -338,7 +341,7 @@ module lce #(
         .rec_out_crc       (rec_out_crc),
         .rec_out_mask      (rec_out_mask),
         .tbl_retire_cnt    (tbl_retire_cnt),
-        .reject_end_of_log (),
+        .reject_end_of_log (reject_end_of_log),
         .descriptor_error  (descriptor_error)
     );
 

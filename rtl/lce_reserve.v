@@ -67,6 +67,8 @@ module lce_reserve #(
     output wire [2:0]   rec_out_mask,
 
     output wire [8:0]   tbl_retire_cnt,
+    // no load in A0, and kept so that the A1 overrun flag can start from one net
+    (* keep *)
     output reg          reject_end_of_log,
     output reg          descriptor_error
 );
