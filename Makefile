@@ -11,7 +11,7 @@ include flow/route.mk
 
 # rtl lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module lce \
+	verilator --lint-only -Wall --top-module lce rtl/lce.vlt \
 		$(sort $(wildcard rtl/*.v)) tb/models/*.v \
 		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
