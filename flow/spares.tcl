@@ -168,7 +168,7 @@ foreach spot $clusters {
         # the kit has no MUX2, so a spare multiplexer is an AO22 with an inverter on its select
         set select [odb::dbInst_create $block [spare_master INVx1] ${prefix}_mux_select_$n]
         set mux [odb::dbInst_create $block [spare_master AO22x1] ${prefix}_mux_$n]
-        set select_net [odb::dbNet_create $block ${prefix}_mux_select_$n]
+        set select_net [odb::dbNet_create $block ${prefix}_mux_${n}_select_n]
         [$select findITerm A] connect $tie_net
         [$select findITerm Y] connect $select_net
         foreach pin {A1 B1 B2} {
