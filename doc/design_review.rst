@@ -53,7 +53,7 @@ A serious fault gives a wrong result or a hang. The last column names the bench 
      - The end-of-log rejection is a one-cycle core pulse. A flag in a management-domain register would need a new crossing and clear handshake built from spare cells.
      - costs A1
      - ``STATUS`` is in the core domain, is read through the bridge and already has a write-one-to-clear bit. The flag needs one core spare flop and a few gates.
-     - ``test=regs``
+     - ``test=regs``, A1 trace in the specification
    * - B1
      - Two mirrored fakeram7_64x256 with halos are 74.5 µm wide, and 82.5 µm with an 8 µm channel, against a notch 70 µm wide at W = 210 µm.
      - blocks the floorplan

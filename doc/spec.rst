@@ -903,11 +903,11 @@ A1 carries two changes, each in fewer than 30 spare gates. No cell is added, mov
 A1 trace
 ~~~~~~~~
 
-The nets and spare gates of both changes were traced through the first placed netlist (``build/flow/1_synth.v`` of commit a2539ad).
+The nets and spare gates of both changes were traced through the synthesized netlist (``build/flow/1_synth.v``), first at commit a2539ad and again after the reject pulse was kept.
 
 The credit change keeps its own nets. For each replica r the record-write compare is ``u_wr_arb.write_credit_ok[r]``, the OR of ``u_wr_arb.write_credit_high[r]`` (credit bits 7 to 2) and ``u_wr_arb.write_credit_low[r]`` (bit 1 or bit 0), and all three names are present in the netlist. Synthesis also uses ``write_credit_low`` and ``write_credit_ok`` inside the credit decrement, so the gate that drives them must not change. The A1 change builds a new ``high | (bit1 & bit0)`` net for each replica from spares (an AO21 as NAND2, INV and NOR2 pairs, three gates) and moves only the record-write select inputs onto it, nine gates in all.
 
-The overrun flag has no named net to start from. The end-of-log reject pulse ``u_reserve.reject_end_of_log`` has no load in A0, so synthesis removed it, and the decision ``end_reject & retire_go`` survives only inside merged logic. The flag can instead be set from the push of a rejected end-of-log completion into the host queue (kind 2 and reason 0 on the retire channel), which needs a decode of six data bits and the valid, about eight gates, one spare scan flop for the sticky bit, and two gates on the D input of ``u_bridge.answer_rdata[2]`` and on the STATUS write strobe for the write-one clear. This is open: A0 should keep the reject pulse as a named, loaded net before the netlist is frozen, so that the change starts from one net.
+The overrun flag starts from ``reject_end_of_log``, the registered end-of-log reject pulse of ``lce_reserve``. It has no load in A0, so the register and the top-level net carry a keep attribute, and the netlist holds the net as the output of an inverter on the register's QN. The A1 change takes one spare scan flop in the core domain for the sticky bit, whose D input is ``reject_end_of_log | (flag & ~clear)`` in two gates. The clear is the STATUS write decode with write data bit 2, which the bridge already forms for bits 1 and 3, in two gates. The read adds the flag into the D input of ``u_bridge.answer_rdata[2]`` for a STATUS read in two gates. The change takes seven spare gates and one spare flop, and the flop's reset comes from the core reset in one more gate.
 
 Verification
 ------------
