@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/lce.toml
 include flow/flow.mk
 include flow/route.mk
 
-.PHONY: lint bench model ci early signoff clean
+.PHONY: lint bench model ci early signoff power-sources clean
 
 # rtl lint
 lint:
@@ -40,6 +40,10 @@ ci:
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 	$(MAKE) flow-check
+
+# supply feed points for the IR drop analysis, from the power grid
+power-sources: $(FLOW_DIR)/2_2_pdn.odb
+	LCE_INPUT=$< LCE_OUTPUT=signoff/lce.power.toml openroad -no_init -no_splash -exit flow/power_sources.tcl
 
 clean:
 	rm -rf build/flow build/signoff

@@ -805,6 +805,8 @@ Layers and power grid
 
 Signals route on M2 to M7. The power grid is the M1 followpins and straps on M8 and M9, joined by via stacks, and the block is fed at its M9 pins. Static IR drop must stay within 3% of each rail (21 mV at 0.7 V) at the workload's power, with 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, 32 mW in all, as estimates.
 
+M9 straps of each net stand every 6 µm, 0.8 µm wide, over the whole core, and M8 straps run over the macros, where no rows lie. The drop is analysed with the supply brought in as a chip would bring it. Each rail has bumps on a 50 µm grid, with the VSS grid offset from the VDD grid by 25 µm in both directions, and each bump's 16 µm pad lands on the M9 straps of its net beneath it. The feed points, three on each strap under a pad, are written from the power grid by ``flow/power_sources.tcl`` (``make power-sources``).
+
 Area budget
 ~~~~~~~~~~~
 

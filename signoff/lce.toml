@@ -1,4 +1,4 @@
-include = "signoff/lce.limits.toml"
+include = ["signoff/lce.limits.toml", "signoff/lce.power.toml"]
 design = "design.json"
 
 [files]
@@ -42,6 +42,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock-domain crossings, all in the register bridge and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.cross_req", "u_bridge.answer_ack", "u_core_reset.chain[2]"]
+reason = "request and acknowledge levels of the register bridge handshake, and the core reset level seen by the management side, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.cross_we", "u_bridge.cross_addr", "u_bridge.cross_wdata"]
+to = ["u_bridge.creg_we", "u_bridge.creg_addr", "u_bridge.creg_wdata"]
+reason = "the management side holds the access while its request level is high, and the core samples it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_err", "u_bridge.answer_rdata"]
+to = ["u_bridge.m_err", "u_bridge.m_rdata"]
+reason = "the core holds the answer while its acknowledge level is high, and the management side samples it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+to = ["u_core_reset.chain", "u_mgmt_reset.chain"]
+modes = ["func"]
+reason = "each reset pin enters its own three-flop synchronizer, which asserts and releases the reset on its clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["capture"]
+reason = "scan_mode bypasses the reset synchronizers, so in capture the tester drives each reset as a static input"
 
 [power]
 mode = "func"
