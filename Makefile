@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/lce.toml
 
 include flow/flow.mk
 include flow/route.mk
+include flow/layout_check.mk
 
 .PHONY: lint bench model ci early signoff power-sources clean
 

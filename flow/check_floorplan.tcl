@@ -259,19 +259,6 @@ verdict [expr {$misplaced == 0}] "every pin lies on its interface's edge ($mispl
 set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 verdict [expr {$lowest eq "M2" && $highest eq "M7"}] "signals route on $lowest to $highest (M2 to M7)"
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > 7} {
-                incr high_wires
-            }
-        }
-    }
-}
-verdict [expr {$high_wires == 0}] "no signal wire above M7"
 set grid_layers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue

@@ -27,7 +27,9 @@ final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v
 
 # clock latency, skew and clock-pin slew at the typical corner
 CLOCK_REPORT_DB ?= $(FLOW_DIR)/4_1_cts.odb
-clock-report: $(CLOCK_REPORT_DB)
+# The database is not a prerequisite, so that a report never starts a rebuild of the stages before it.
+clock-report:
+	@test -f $(CLOCK_REPORT_DB) || { echo "$(CLOCK_REPORT_DB) does not exist"; exit 1; }
 	@mkdir -p $(FLOW_DIR)/reports
-	set -o pipefail; LCE_INPUT=$< $(PINNED) openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/cts_clock_report.tcl \
-		2>&1 | tee $(FLOW_DIR)/reports/clock_$(notdir $(basename $<)).txt
+	set -o pipefail; LCE_INPUT=$(CLOCK_REPORT_DB) $(PINNED) openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/cts_clock_report.tcl \
+		2>&1 | tee $(FLOW_DIR)/reports/clock_$(notdir $(basename $(CLOCK_REPORT_DB))).txt
