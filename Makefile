@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/lce.toml
 include flow/flow.mk
 include flow/route.mk
 include flow/layout_check.mk
+include flow/checks.mk
 
 .PHONY: lint bench model ci early signoff power-sources clean
 
