@@ -27,10 +27,19 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list $clock_buffer -root_buf $clock_buffer
 
 # registers left on the trunk or far from their leaf move to the nearest leaf
+# The gated trees are treated alike, because the builder leaves far registers on their leaves too.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach [expr {30 * $dbu}]
-foreach root {clk mgmt_clk} {
-    set root_net [[$block findBTerm $root] getNet]
+set roots {}
+foreach port {clk mgmt_clk} {
+    lappend roots [[$block findBTerm $port] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+    }
+}
+foreach root_net $roots {
     set leaves [tree_leaves $root_net]
     foreach pin [stray_registers $root_net $reach] {
         set leaf [nearest_leaf $leaves $pin]
@@ -41,9 +50,46 @@ foreach root {clk mgmt_clk} {
     }
 }
 
+# Registers still far from their leaf get a buffer of their own near them, one for each 20 um tile.
+# Gated trees end in few leaves near their gate, so far registers had no nearer leaf to move to and
+# their clock pins missed the slew bar.
+set db [ord::get_db]
+set local_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set tile [expr {20 * $dbu}]
+set groups {}
+foreach root_net $roots {
+    foreach pin [stray_registers $root_net $reach] {
+        lassign [pin_centre $pin] x y
+        dict lappend groups [list [$pin getNet] [expr {$x / $tile}] [expr {$y / $tile}]] $pin
+    }
+}
+set count 0
+dict for {key pins} $groups {
+    set leaf [lindex $key 0]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [pin_centre $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $local_buffer clock_local_buffer_$count]
+    set net [odb::dbNet_create $block clock_local_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    puts "clock_local_buffer_$count on [$leaf getName] for [llength $pins] registers"
+    incr count
+}
+
 # Each macro gets a buffer of its own beside its clock pin, fed from the nearest leaf. The macros stand
 # among few registers, so the nearest leaf can be 100 um away, which breaks the clock slew bar.
-set db [ord::get_db]
 set macro_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set leaves [tree_leaves [[$block findBTerm clk] getNet]]
 foreach pin $macro_clocks {
