@@ -125,4 +125,7 @@ report_corner_slack "after repair"
 report_clock_skew
 report_design_area
 
+# supplies of the cells that repair added
+global_connect
+
 write_db $::env(LCE_OUTPUT)

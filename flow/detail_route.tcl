@@ -29,4 +29,7 @@ if {![design_is_routed]} {
 }
 report_design_area
 
+# supplies of the cells that repair added
+global_connect
+
 write_db $::env(LCE_OUTPUT)

@@ -54,4 +54,7 @@ report_corner_slack "after repair"
 report_design_area
 report_clock_skew
 
+# supplies of the cells that repair added
+global_connect
+
 write_db $::env(LCE_OUTPUT)

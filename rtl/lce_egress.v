@@ -113,16 +113,17 @@ endgenerate
 
 // output buffer and port register
 // The buffer entries load only when the port stalls, so they are clock gated.
+// Word 0 is present in every beat, so the entries hold keep bits 15 to 1.
 // xport_pay_tready goes no further than the output register enable, the
 // buffer pointers and the gate enables.
 reg  [511:0] buffer0_data;
-reg  [15:0]  buffer0_keep;
+reg  [15:1]  buffer0_keep;
 reg          buffer0_last;
 reg  [511:0] buffer1_data;
-reg  [15:0]  buffer1_keep;
+reg  [15:1]  buffer1_keep;
 reg          buffer1_last;
 reg  [511:0] buffer2_data;
-reg  [15:0]  buffer2_keep;
+reg  [15:1]  buffer2_keep;
 reg          buffer2_last;
 reg  [1:0]   buffer_count;
 reg  [1:0]   buffer_read;
@@ -145,17 +146,17 @@ always @(*) begin
     case (buffer_read)
         2'd1: begin
             buffer_head_data = buffer1_data;
-            buffer_head_keep = buffer1_keep;
+            buffer_head_keep = {buffer1_keep, 1'b1};
             buffer_head_last = buffer1_last;
         end
         2'd2: begin
             buffer_head_data = buffer2_data;
-            buffer_head_keep = buffer2_keep;
+            buffer_head_keep = {buffer2_keep, 1'b1};
             buffer_head_last = buffer2_last;
         end
         default: begin
             buffer_head_data = buffer0_data;
-            buffer_head_keep = buffer0_keep;
+            buffer_head_keep = {buffer0_keep, 1'b1};
             buffer_head_last = buffer0_last;
         end
     endcase
@@ -188,19 +189,19 @@ lce_clock_gate u_buffer2_gate (
 
 always @(posedge buffer0_clock) begin
     buffer0_data <= incoming_data;
-    buffer0_keep <= incoming_keep;
+    buffer0_keep <= incoming_keep[15:1];
     buffer0_last <= arriving_last;
 end
 
 always @(posedge buffer1_clock) begin
     buffer1_data <= incoming_data;
-    buffer1_keep <= incoming_keep;
+    buffer1_keep <= incoming_keep[15:1];
     buffer1_last <= arriving_last;
 end
 
 always @(posedge buffer2_clock) begin
     buffer2_data <= incoming_data;
-    buffer2_keep <= incoming_keep;
+    buffer2_keep <= incoming_keep[15:1];
     buffer2_last <= arriving_last;
 end
 
