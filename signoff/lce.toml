@@ -43,6 +43,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# constant fields of the output formats and unused fields of the transport completion
+[[allow]]
+what = "constant_output"
+names = ["host_cpl_data[3]", "host_cpl_data[12]", "host_cpl_data[13]", "host_cpl_data[14]", "host_cpl_data[15]"]
+reason = "host completion kinds are 1 to 4, so kind bit 3 is 0, and bits 15 to 12 are reserved as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["xport_wr_data[2]", "xport_wr_data[3]", "xport_wr_data[6]", "xport_wr_data[7]", "xport_wr_data[24]", "xport_wr_data[25]", "xport_wr_data[37]", "xport_wr_data[38]", "xport_wr_data[39]", "xport_wr_data[120]", "xport_wr_data[121]", "xport_wr_data[122]", "xport_wr_data[123]", "xport_wr_data[124]", "xport_wr_data[125]", "xport_wr_data[126]", "xport_wr_data[127]"]
+reason = "work request opcodes are 1 to 3, lengths are multiples of 4 bytes, and bits 7 to 6, 39 to 37 and 127 to 120 are reserved as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["xport_cpl_data[19]", "xport_cpl_data[20]", "xport_cpl_data[21]", "xport_cpl_data[22]", "xport_cpl_data[23]", "xport_cpl_data[24]", "xport_cpl_data[25]", "xport_cpl_data[26]", "xport_cpl_data[27]", "xport_cpl_data[28]", "xport_cpl_data[29]", "xport_cpl_data[30]", "xport_cpl_data[31]"]
+reason = "bits 31 to 19 of a transport completion are reserved"
+
 # clock-domain crossings, all in the register bridge and the reset synchronizers
 [[crossing]]
 scheme = "synchroniser"
