@@ -38,10 +38,16 @@ ci:
 	$(MAKE) flow-check
 	$(MAKE) flow-check-fails
 
-# whole sign-off from a clean checkout: every stage to GDS, then the command
+# whole sign-off from a clean checkout: every stage to GDS, then the command and the project's own checks
+# Every check runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := flow-check flow-check-fails layout-check layout-check-fails scan-sim scan-sim-fails reset-sim reset-sim-fails
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
-	$(MAKE) flow-check
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # supply feed points for the IR drop analysis, from the power grid
 power-sources: $(FLOW_DIR)/2_2_pdn.odb

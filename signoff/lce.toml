@@ -1,10 +1,14 @@
 include = ["signoff/lce.limits.toml", "signoff/lce.power.toml"]
 design = "design.json"
 
+# the flow's folder, which -D flow=FOLDER replaces for a run kept apart
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # modes
 [[mode]]
