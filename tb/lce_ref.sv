@@ -70,6 +70,7 @@ package lce_ref_pkg;
     bit [31:0] crc;
     int bad_beat;
     int bad_kind;
+    bit [127:0] spare_bits;
     int state;
     int either_reason;
     int kind;
@@ -90,6 +91,7 @@ package lce_ref_pkg;
       crc = crc32c(payload);
       bad_beat = -1;
       bad_kind = 0;
+      spare_bits = '0;
       state = TAKE_FAA;
       seq = -1;
     endfunction
@@ -116,6 +118,8 @@ package lce_ref_pkg;
       data[11:0] = 12'(length);
       data[17:12] = 6'(log);
       data[47:32] = tag;
+      data[31:18] = spare_bits[31:18];
+      data[127:48] = spare_bits[127:48];
       return data;
     endfunction
 
@@ -208,6 +212,8 @@ package lce_ref_pkg;
     int group_count[LOGS];
     int reported[LOGS];
     int reserved_seen[LOGS];
+    bit failure_seen[LOGS];
+    int host_committed[LOGS];
     int failures_due[$];
     int failures_optional[$];
 
@@ -243,6 +249,8 @@ package lce_ref_pkg;
         group_count[log] = 0;
         reported[log] = 0;
         reserved_seen[log] = 0;
+        failure_seen[log] = 0;
+        host_committed[log] = 0;
       end
       for (int r = 0; r < REPLICAS; r++) begin
         loaded[r] = 0;
@@ -624,6 +632,11 @@ package lce_ref_pkg;
         end
         KIND_COMMITTED: begin
           if (tag != 0 || reason != 0) error($sformatf("commit completion 0x%016h with a tag or reason", data));
+          if (failure_seen[log])
+            error($sformatf("log %0d commit completion of %0d after its FAILED completion", log, value));
+          if (int'(value) <= host_committed[log])
+            error($sformatf("log %0d commit completion of %0d after one of %0d", log, value, host_committed[log]));
+          host_committed[log] = int'(value);
           // the markers of an advance and its completion are requested together, in either order
           if (reported[log] >= group_count[log]) begin
             if (int'(value) > reserved_seen[log])
@@ -643,6 +656,7 @@ package lce_ref_pkg;
         KIND_FAILED: begin
           bit found = 0;
           if (tag != 0 || value != 0) error($sformatf("failure completion 0x%016h with a tag or value", data));
+          failure_seen[log] = 1;
           foreach (failures_due[i])
             if (!found && failures_due[i] == 4 * log + reason) begin
               failures_due.delete(i);

@@ -20,6 +20,8 @@ module lce_tb;
   localparam int REG_MGMT_CYCLES = 3;
   localparam int REG_CORE_CYCLES = 40;
   localparam int MARKER_LATENCY = 9;
+  // COMMIT_WINDOW as built
+  localparam int WINDOW = 128;
   localparam real RESET_NS = 100.0;
 
   string test;
@@ -154,7 +156,12 @@ module lce_tb;
   int pay_ready_pct;
   int host_ready_pct;
   bit pay_hold;
+  bit pay_stop;
   bit host_hold;
+  int host_credit;
+  bit wr_hold;
+  bit cpl_alternate;
+  int cpl_last;
   int desc_gap_pct;
   int pay_gap_pct;
   int cpl_gap_pct;
@@ -218,6 +225,23 @@ module lce_tb;
   bit third_rule;
   longint marker_change[LOGS];
   int marker_last[LOGS];
+
+  bit commit_watch;
+  int commit_bound;
+  int commit_worst;
+  int commit_worst_of[LOGS];
+  int due_log[$];
+  int due_value[$];
+  longint due_cycle[$];
+
+  int seq_log;
+  int seq_replica[$];
+  int seq_value[$];
+  int host_log;
+  int host_kind[$];
+  int host_value[$];
+  int queue_room;
+  int failed_rejects[LOGS];
 
   longint desc_accepted;
   longint pay_beats_in;
@@ -290,6 +314,10 @@ module lce_tb;
             request.error = rule_match(OP_FAA, request.record.log, int'(faas_of[request.record.log]++), 0);
         end
         OP_WRITE: begin
+          if (request.log == seq_log) begin
+            seq_replica.push_back(request.replica);
+            seq_value.push_back(int'(request.immediate));
+          end
           request.write = model.on_write(request);
           if (request.write != null) begin
             request.log = request.write.record.log;
@@ -323,6 +351,19 @@ module lce_tb;
     if (int'(cycle - latency_ack) > latency_worst) latency_worst = int'(cycle - latency_ack);
     latency_cases++;
     latency_ack = -1;
+  endfunction
+
+  function automatic void watch_commit_due();
+    int log = xport_wr_data[21:16];
+    if (!xport_wr_valid || xport_wr_data[3:0] != 4'(OP_MARKER)) return;
+    for (int i = due_log.size() - 1; i >= 0; i--)
+      if (due_log[i] == log && due_value[i] <= int'(xport_wr_data[119:88])) begin
+        if (int'(cycle - due_cycle[i]) > commit_worst) commit_worst = int'(cycle - due_cycle[i]);
+        if (int'(cycle - due_cycle[i]) > commit_worst_of[log]) commit_worst_of[log] = int'(cycle - due_cycle[i]);
+        due_log.delete(i);
+        due_value.delete(i);
+        due_cycle.delete(i);
+      end
   endfunction
 
   function automatic void watch_payload_out();
@@ -372,7 +413,13 @@ module lce_tb;
       end
       OP_WRITE: begin
         if (request.write != null) begin
+          int acked = model.prefix[request.log];
           model.on_write_done(request.write, request.error);
+          if (commit_watch && model.prefix[request.log] > acked) begin
+            due_log.push_back(request.log);
+            due_value.push_back(model.prefix[request.log]);
+            due_cycle.push_back(cycle);
+          end
           if (request.log == latency_log && !request.error) latency_ack = cycle;
         end
       end
@@ -390,8 +437,15 @@ module lce_tb;
     if (!cpl_on && $urandom_range(99) >= cpl_gap_pct) begin
       for (int r = 0; r < REPLICAS; r++)
         if (head_of(r) >= 0 && eligible(outstanding[head_of(r)], r)) choices.push_back(r);
+      if (cpl_alternate && choices.size() > 1)
+        foreach (choices[i])
+          if (choices[i] == cpl_last) begin
+            choices.delete(i);
+            break;
+          end
       if (choices.size() > 0) begin
         replica = choices[$urandom_range(choices.size() - 1)];
+        cpl_last = replica;
         cpl_now = outstanding[head_of(replica)];
         outstanding.delete(head_of(replica));
         cpl_on = 1;
@@ -409,9 +463,18 @@ module lce_tb;
 
   // host side
 
+  // while the host is held, host_credit completions may still be taken
   function automatic void watch_host();
-    host_cpl_ready <= !host_hold && $urandom_range(99) < host_ready_pct;
-    if (!(host_cpl_valid && host_cpl_ready) || abandoning) return;
+    bit taken = host_cpl_valid && host_cpl_ready;
+    if (taken && host_hold && host_credit > 0) host_credit--;
+    host_cpl_ready <= host_hold ? host_credit > 0 : $urandom_range(99) < host_ready_pct;
+    if (!taken || abandoning) return;
+    if (host_cpl_data[3:0] == 4'(KIND_REJECTED) && host_cpl_data[5:4] == 2'(REASON_FAILED))
+      failed_rejects[host_cpl_data[11:6]]++;
+    if (int'(host_cpl_data[11:6]) == host_log) begin
+      host_kind.push_back(int'(host_cpl_data[3:0]));
+      host_value.push_back(int'(host_cpl_data[63:32]));
+    end
     model.on_host(host_cpl_data);
   endfunction
 
@@ -466,7 +529,7 @@ module lce_tb;
         pay_index = 0;
       end
     end
-    if (!pay_on && pay_list.size() > 0 && $urandom_range(99) >= pay_gap_pct) pay_on = 1;
+    if (!pay_on && pay_list.size() > 0 && !pay_stop && $urandom_range(99) >= pay_gap_pct) pay_on = 1;
     if (pay_on) begin
       pay_list[0].beat_in(pay_index, data, keep, last);
     end else begin
@@ -509,6 +572,9 @@ module lce_tb;
     rule_log.delete();
     rule_number.delete();
     rule_replica.delete();
+    due_log.delete();
+    due_value.delete();
+    due_cycle.delete();
   endfunction
 
   function automatic void watch_core_reset();
@@ -610,6 +676,7 @@ module lce_tb;
     model.tick();
     watch_port_rules();
     watch_marker_latency();
+    watch_commit_due();
     watch_wr();
     watch_payload_out();
     watch_host();
@@ -617,7 +684,7 @@ module lce_tb;
     watch_payload_in();
     watch_completion();
     watch_core_reset();
-    xport_wr_ready <= $urandom_range(99) < wr_ready_pct;
+    xport_wr_ready <= !wr_hold && $urandom_range(99) < wr_ready_pct;
     xport_pay_tready <= !pay_hold && $urandom_range(99) < pay_ready_pct;
     drive_descriptor();
     drive_payload();
@@ -1055,8 +1122,37 @@ module lce_tb;
     repeat (12) void'(append(7, 4092));
     wait_cycles(3000);
     $display("staging test: %0d payload beats taken with the egress stopped", pay_beats_in - beats);
+    // the port register and its skid entry may hold two beats beyond the 512 of staging
+    if (pay_beats_in - beats < 512 || pay_beats_in - beats > 514)
+      fail($sformatf("check staging_full: %0d payload beats taken with the egress stopped, expected 512 to 514",
+                     pay_beats_in - beats));
     pay_hold = 0;
     drain(40000);
+
+    // staging bank rule against one-beat reads
+    // the writer reads each one-beat record three times from one bank while the payload comes in
+    hold[0] = 1;
+    hold_write = '{1, 1, 1};
+    repeat (120) void'(append(22, 60));
+    for (int waited = 0; pay_list.size() > 0 && waited < 3000; waited++) @(posedge clk);
+    pay_stop = 1;
+    repeat (2) void'(append(7, 4092));
+    wait_cycles(100);
+    beats = pay_beats_in;
+    hold[0] = 0;
+    for (int waited = 0; !(xport_pay_tvalid && xport_pay_tready) && waited < 3000; waited++) @(posedge clk);
+    pay_stop = 0;
+    begin
+      longint start = cycle;
+      for (int waited = 0; pay_beats_in - beats < 128 && waited < 3000; waited++) @(posedge clk);
+      $display("check bank_rule: 128 payload beats in %0d cycles against one-beat reads", cycle - start);
+      // a regression bound 10% above the 400 cycles that the RTL takes, which needs about 495 when the read
+      // always goes first
+      if (cycle - start > 440)
+        fail($sformatf("check bank_rule: 128 payload beats take %0d cycles against one-beat reads, above 440", cycle - start));
+    end
+    hold_write = '{0, 0, 0};
+    drain(20000);
 
     // table and descriptor queue full
     load_credits(255, 3, 255);
@@ -1313,6 +1409,25 @@ module lce_tb;
     foreach (logs[i]) void'(append(logs[i], random_length(200)));
     drain(60000);
     check_at_rest();
+
+    // failed fetch-and-add on every log
+    core_reset(RESET_NS);
+    recover_core(logs, masks, 255);
+    for (int log = 0; log < LOGS; log++) begin
+      faas_of[log] = 0;
+      failed_rejects[log] = 0;
+      fail_request(OP_FAA, log, 0, 0);
+    end
+    foreach (logs[i]) void'(append(logs[i], random_length(200)));
+    drain(20000);
+    foreach (logs[i]) void'(append(logs[i], random_length(200)));
+    drain(20000);
+    for (int log = 0; log < LOGS; log++)
+      if (failed_rejects[log] != 1)
+        fail($sformatf("check failed_faa_rejects: log %0d has %0d appends rejected as from a failed log, expected 1", log,
+                       failed_rejects[log]));
+    $display("check failed_faa_rejects: 64 logs");
+    check_at_rest();
   endtask
 
   task automatic test_mgmt_reset();
@@ -1465,6 +1580,295 @@ module lce_tb;
     check_at_rest();
   endtask
 
+  // directed cases
+
+  function automatic int replica_count(int log);
+    return $countones(model.mask[log]);
+  endfunction
+
+  function automatic int small_length();
+    return 4 * $urandom_range(15, 1);
+  endfunction
+
+  task automatic add_log(int log, bit [2:0] mask);
+    bit [63:0] enable = 0;
+    set_log(log, log_base(log), 32'h4000_0000, mask);
+    for (int i = 0; i < LOGS; i++) enable[i] = model.enabled[i];
+    enable[log] = 1;
+    set_enables(enable);
+    log_list.push_back(log);
+  endtask
+
+  task automatic wait_replica_idle(int replica, int limit);
+    int waited = 0;
+    while (count_of(replica) > 0 || (cpl_on && cpl_now.replica == replica)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("replica %0d still has %0d requests outstanding", replica, count_of(replica)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_host_quiet(int limit);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 30) begin
+      @(posedge clk);
+      quiet = host_cpl_valid || model.host_q.size() > 0 ? 0 : quiet + 1;
+      if (++waited > limit) begin
+        fail("host completions do not settle");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_writes(int log, longint count, int limit);
+    int waited = 0;
+    while (writes_of[log] < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("log %0d issues %0d record writes of %0d", log, writes_of[log], count));
+        return;
+      end
+    end
+  endtask
+
+  // the filler log has replicas 0 and 1, and its writes to replica 1 are held so that it commits nothing while
+  // replica 0 still returns the fetch-and-adds of other logs
+  task automatic measure_host_queue(int log);
+    longint written = writes_of[log];
+    wait_host_quiet(3000);
+    hold_write[1] = 1;
+    host_hold = 1;
+    host_credit = 0;
+    repeat (16) void'(append(log, small_length()));
+    wait_cycles(400);
+    queue_room = int'(writes_of[log] - written) / replica_count(log);
+    $display("host queue: %0d retires fit with host_cpl_ready low", queue_room);
+    if (queue_room < 8 || queue_room > 12)
+      fail($sformatf("%0d retires fit with the host stalled, expected the eight-entry queue and its output register",
+                     queue_room));
+    host_hold = 0;
+    hold_write[1] = 0;
+    drain(5000);
+  endtask
+
+  task automatic fill_host_queue(int log);
+    longint written = writes_of[log];
+    wait_host_quiet(3000);
+    hold_write[1] = 1;
+    host_hold = 1;
+    host_credit = 0;
+    repeat (queue_room) void'(append(log, small_length()));
+    wait_writes(log, written + queue_room * replica_count(log), 3000);
+    wait_cycles(30);
+  endtask
+
+  // retire waiting on a stale context read
+  task automatic stale_context_case(int log, int filler);
+    int first = model.next_seq[log];
+    longint markers = markers_of[log];
+    longint written;
+    string text;
+    seq_log = log;
+    seq_replica.delete();
+    seq_value.delete();
+    hold_write[2] = 1;
+    repeat (2) void'(append(log, small_length()));
+    wait_requests(2, 2, 3000);
+    wait_replica_idle(0, 3000);
+    wait_replica_idle(1, 3000);
+    fill_host_queue(filler);
+
+    written = writes_of[log];
+    void'(append(log, small_length()));
+    wait_faa_settled(3000);
+    wait_cycles(60);
+    if (writes_of[log] != written) fail("check rule2_stale_context: the third record retires into a full host queue");
+
+    hold[2] = 1;
+    allow[2] = 1;
+    hold_write[2] = 0;
+    wait_cycles(100);
+    if (markers_of[log] - markers != 3)
+      fail($sformatf("check rule2_stale_context: %0d markers while the retire waits, expected the 3 of one advance",
+                     markers_of[log] - markers));
+    host_hold = 0;
+    hold[2] = 0;
+    hold_write[1] = 0;
+    drain(5000);
+
+    for (int r = 0; r < REPLICAS; r++) begin
+      int next = first;
+      text = "";
+      foreach (seq_replica[i])
+        if (seq_replica[i] == r) begin
+          text = {text, $sformatf(" %0d", seq_value[i])};
+          if (seq_value[i] != next) fail($sformatf("check rule2_stale_context: log %0d replica %0d writes sequence%s", log, r, text));
+          next = seq_value[i] + 1;
+        end
+      if (next != first + 3)
+        fail($sformatf("check rule2_stale_context: log %0d replica %0d writes sequence%s, expected %0d to %0d", log, r,
+                       text, first, first + 2));
+    end
+    $display("check rule2_stale_context: log %0d writes sequence%s to every replica", log, text);
+    seq_log = -1;
+  endtask
+
+  // acknowledgments alternating between replicas 1 and 2
+  // replica 0 is left free because it also returns the fetch-and-adds
+  task automatic starved_scan_case(int logs[$], int rounds);
+    int acks = 2 * rounds * logs.size();
+    hold_write = '{0, 1, 1};
+    for (int round = 0; round < rounds; round++) foreach (logs[i]) void'(append(logs[i], small_length()));
+    wait_requests(1, rounds * logs.size(), 6000);
+    wait_requests(2, rounds * logs.size(), 6000);
+    wait_replica_idle(0, 3000);
+    cpl_gap_pct = 0;
+    cpl_alternate = 1;
+    commit_watch = 1;
+    commit_worst = 0;
+    foreach (logs[i]) commit_worst_of[logs[i]] = 0;
+    // each other log may advance once first, and an advance holds the scanner for its three cycles and until its
+    // markers, one a cycle, are taken
+    commit_bound = MARKER_LATENCY + 8 * (logs.size() - 1);
+    hold_write = '{0, 0, 0};
+    drain(6000);
+    if (due_log.size() > 0)
+      fail($sformatf("check scan_starved: log %0d never commits its first %0d records", due_log[0], due_value[0]));
+    $display("check scan_starved: %0d acknowledgments over %0d logs, marker at most %0d cycles after the acknowledgment that completes it (bound %0d)",
+             acks, logs.size(), commit_worst, commit_bound);
+    foreach (logs[i])
+      if (commit_worst_of[logs[i]] > commit_bound)
+        fail($sformatf("check scan_starved: log %0d marker up to %0d cycles after the acknowledgment that completes its record, above %0d",
+                       logs[i], commit_worst_of[logs[i]], commit_bound));
+    commit_watch = 0;
+    cpl_alternate = 0;
+    due_log.delete();
+    due_value.delete();
+    due_cycle.delete();
+  endtask
+
+  // one scan over the whole window
+  // only replica 1 is held because replica 0 also returns the fetch-and-adds
+  task automatic full_window_case(int log, int window);
+    longint written = writes_of[log];
+    longint markers = markers_of[log];
+    int copies = replica_count(log);
+    int advances;
+    int last = 0;
+    int step = 0;
+    host_log = log;
+    host_kind.delete();
+    host_value.delete();
+    wait_host_quiet(3000);
+
+    // a full window, and all but the queue's worth of its reservations taken by the host
+    hold_write[1] = 1;
+    host_hold = 1;
+    host_credit = window - queue_room;
+    repeat (window + 2) void'(append(log, small_length()));
+    wait_faa_settled(20000);
+    wait_cycles(200);
+    if (writes_of[log] - written != copies * window)
+      fail($sformatf("check rule4_full_window: %0d records of log %0d written with none acknowledged, expected the window of %0d",
+                     (writes_of[log] - written) / copies, log, window));
+
+    // the two oldest records are acknowledged one at a time while the commit completions wait in the full queue,
+    // and each advance made before the scanner stops frees one slot
+    hold[1] = 1;
+    hold_write[1] = 0;
+    repeat (2) begin
+      allow[1] = 1;
+      wait_cycles(100);
+    end
+    advances = int'(markers_of[log] - markers) / copies;
+    if (advances < 1 || advances > 2)
+      fail($sformatf("check rule4_full_window: %0d advances for the two oldest records with the host stalled", advances));
+
+    // each free entry goes to a waiting retire ahead of the commit completions, one entry at a time because
+    // retires come at most every fourth cycle
+    written = writes_of[log];
+    repeat (advances) begin
+      host_credit = 1;
+      wait_cycles(60);
+    end
+    if (writes_of[log] - written != copies * advances)
+      fail("check rule4_full_window: the waiting retires do not go ahead of the commit completions");
+
+    // every acknowledgment arrives while xport_wr_ready is low
+    wr_hold = 1;
+    hold[1] = 0;
+    for (int r = 0; r < REPLICAS; r++) wait_replica_idle(r, 6000);
+    wait_cycles(30);
+    wr_hold = 0;
+    host_hold = 0;
+    drain(10000);
+
+    // the next record takes the pointer slot, and one acknowledgment of it commits nothing
+    markers = markers_of[log];
+    hold_write[1] = 1;
+    void'(append(log, small_length()));
+    wait_requests(1, 1, 3000);
+    wait_replica_idle(0, 3000);
+    wait_cycles(60);
+    if (markers_of[log] != markers) fail("check rule4_full_window: a marker before the record's second acknowledgment");
+    hold_write[1] = 0;
+    drain(5000);
+
+    foreach (host_kind[i])
+      if (host_kind[i] == KIND_COMMITTED) begin
+        if (host_value[i] <= last) fail($sformatf("check rule4_full_window: log %0d commits %0d after %0d", log, host_value[i], last));
+        if (last > 0 && host_value[i] - last > step) step = host_value[i] - last;
+        last = host_value[i];
+      end
+    if (step != window)
+      fail($sformatf("check rule4_full_window: log %0d advances at most %0d records at once, never the window of %0d", log,
+                     step, window));
+    $display("check rule4_full_window: log %0d committed %0d, largest advance %0d records, %0d advances made with the host stalled",
+             log, last, step, advances);
+    host_log = -1;
+  endtask
+
+  // marker failure while its commit completion waits
+  task automatic failed_marker_case(int log, int filler);
+    int value = model.next_seq[log] + 1;
+    int committed_at = -1;
+    int failed_at = -1;
+    host_log = log;
+    host_kind.delete();
+    host_value.delete();
+    hold_write[2] = 1;
+    void'(append(log, 64));
+    wait_requests(2, 1, 3000);
+    wait_replica_idle(0, 3000);
+    fill_host_queue(filler);
+    fail_request(OP_MARKER, log, value, 0);
+    hold_write[2] = 0;
+    for (int waited = 0; !model.failed[log]; waited++) begin
+      @(posedge clk);
+      if (waited > 3000) begin
+        fail($sformatf("log %0d marker failure never completes", log));
+        break;
+      end
+    end
+    wait_cycles(60);
+    host_hold = 0;
+    hold_write[1] = 0;
+    drain(5000);
+    foreach (host_kind[i]) begin
+      if (host_kind[i] == KIND_COMMITTED && host_value[i] == value) committed_at = i;
+      if (host_kind[i] == KIND_FAILED) failed_at = i;
+    end
+    if (committed_at < 0 || failed_at < 0 || failed_at < committed_at)
+      fail($sformatf("check rule6_commit_before_failure: log %0d host completion %0d is COMMITTED %0d and %0d is FAILED",
+                     log, committed_at, value, failed_at));
+    else $display("check rule6_commit_before_failure: log %0d COMMITTED %0d reaches the host before FAILED", log, value);
+    reg_expect(log_reg(log, 3), value);
+    host_log = -1;
+  endtask
+
   task automatic latency_case(int log, int last, int length);
     hold_write[last] = 1;
     void'(append(log, length));
@@ -1513,6 +1917,20 @@ module lce_tb;
     appends(60, 300);
     drain(20000);
     check_at_rest();
+
+    // model counterexamples
+    set_traffic(100, 0, 8, 8);
+    add_log(5, 3'b111);
+    add_log(34, 3'b111);
+    add_log(47, 3'b111);
+    add_log(20, 3'b011);
+    measure_host_queue(20);
+    stale_context_case(29, 20);
+    full_window_case(16, WINDOW);
+    failed_marker_case(57, 20);
+    check_at_rest();
+    starved_scan_case('{29, 5, 34, 47}, 12);
+    check_at_rest();
   endtask
 
   task automatic test_regs();
@@ -1521,6 +1939,7 @@ module lce_tb;
     bit done;
     bit [31:0] pattern[LOGS];
     int locked[4] = '{0, 5, 31, 34};
+    lce_append record;
     bit [9:0] invalid[$] = '{10'h002, 10'h00F, 10'h012, 10'h013, 10'h017, 10'h01C, 10'h01F, 10'h100, 10'h1FF, 10'h300, 10'h3FF};
     set_traffic(100, 0, 10, 10);
     power_up();
@@ -1659,6 +2078,18 @@ module lce_tb;
     appends(12, 300);
     drain(20000);
     check_at_rest();
+
+    // reserved descriptor bits are flagged in STATUS.DESCRIPTOR and otherwise ignored
+    record = append(40, 128);
+    record.spare_bits = {$urandom, $urandom, $urandom, $urandom} | 128'h1 << 48;
+    void'(append(13, 64));
+    drain(5000);
+    reg_expect(REG_STATUS, 32'h9);
+    reg_write(REG_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'h9);
+    reg_write(REG_STATUS, 32'h8);
+    reg_expect(REG_STATUS, 32'h1);
+    check_at_rest();
   endtask
 
   // run
@@ -1689,7 +2120,18 @@ module lce_tb;
     reg_addr = 0;
     reg_wdata = 0;
     pay_hold = 0;
+    pay_stop = 0;
     host_hold = 0;
+    host_credit = 0;
+    wr_hold = 0;
+    cpl_alternate = 0;
+    cpl_last = 0;
+    commit_watch = 0;
+    commit_bound = 0;
+    commit_worst = 0;
+    seq_log = -1;
+    host_log = -1;
+    queue_room = 0;
     desc_on = 0;
     desc_taken = 0;
     pay_index = 0;
