@@ -509,7 +509,7 @@ The slot is compared with ``ptr[L]`` when the acknowledgment is taken. If they a
 Commit scan
 ~~~~~~~~~~~
 
-The scanner picks a pending log that has not failed with a priority encoder and takes all four commit ports for three cycles.
+The scanner picks pending logs that have not failed in round-robin order, from the log after the last one scanned, and takes all four commit ports for three cycles. A pending log therefore waits for at most one scan of each other pending log. A fixed priority let lower logs under steady acknowledgments hold off a higher log's scan for as long as their traffic lasted (run R07).
 
 .. list-table::
    :header-rows: 1

@@ -164,6 +164,8 @@ module lce_commit #(
 
     // scan start
     // The pick is registered to keep the priority encoder off the memory address path.
+    // Logs are served round robin from the one after the last scanned, because a fixed
+    // priority let low logs under steady traffic hold off a high log's scan indefinitely.
     // A log completed by the acknowledgment write of the last cycle is not in it yet
     // and comes from the bypass. Either can name a log that has failed since, and
     // such a scan is aborted in its write cycle.
@@ -171,6 +173,10 @@ module lce_commit #(
     reg [5:0]  pick_waiting;
     reg        fresh_valid;
     reg [5:0]  fresh_log;
+    reg [5:0]  last_scan_log;
+
+    wire [63:0] pending_after_last = scan_pending & ~((64'd2 << last_scan_log) - 64'd1);
+    wire [63:0] pick_next = |pending_after_last ? lowest_of_64(pending_after_last) : lowest_of_64(scan_pending);
 
     wire [5:0]  pick_log = pick_ready ? pick_waiting : fresh_log;
     wire [63:0] pick_onehot = 64'd1 << pick_log;
@@ -191,7 +197,7 @@ module lce_commit #(
     end
 
     always @(posedge clk) begin
-        pick_waiting <= encode_64(lowest_of_64(scan_pending));
+        pick_waiting <= encode_64(pick_next);
         fresh_log <= ack_write_log;
     end
 
@@ -208,6 +214,14 @@ module lce_commit #(
         end else begin
             scan_reread <= scan_start;
             scan_write <= scan_reread;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            last_scan_log <= 6'd0;
+        end else if (scan_start) begin
+            last_scan_log <= pick_log;
         end
     end
 
