@@ -32,7 +32,7 @@ early: $(FLOW_DIR)/3_4_detail_place.odb
 
 # continuous integration
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) flow-check
