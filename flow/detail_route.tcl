@@ -8,22 +8,13 @@ file mkdir $reports
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router's stubborn-tile passes, from pass 8 on, grew from 21 GB to over 48 GB on eight threads, so
-# the regular and guide passes run on eight threads and the rest on three, after the database is saved.
-set regular_passes 8
-detailed_route -droute_end_iter $regular_passes \
+# The router's first stubborn-tile pass (pass 8) grew from 21 GB to over 48 GB on eight threads and then
+# made no progress, so the route stops after the guide passes, pass 7 being the last. Markers left there
+# are reported and go to the routing repair.
+set route_passes 7
+detailed_route -droute_end_iter $route_passes \
     -output_drc $reports/5_2_route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
-set markers [route_markers $reports/5_2_route_drc.rpt]
-puts "router markers after the regular passes $markers"
-write_db $::env(LCE_OUTPUT)
-
-set route_passes 40
-if {$markers > 0} {
-    set_thread_count 3
-    detailed_route -droute_end_iter $route_passes \
-        -output_drc $reports/5_2_route_drc.rpt -verbose 1
-}
 
 # antennas, and a second route where diodes went in
 if {[check_antennas] && [repair_antennas]} {
