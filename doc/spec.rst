@@ -937,8 +937,13 @@ The testbench is a self-checking top-level bench of ``lce``, written from *Enkhu
    * - ``test=resets``
      - seed 3, both resets at 100 ns, alone and together, from random start states, and a core reset placed in each cycle of a register access into the core
    * - ``test=latency``
-     - the nine-cycle rule and the every-third-cycle rule as assertions
+     - the nine-cycle rule and the every-third-cycle rule as assertions, and the model counterexamples: a retire waiting on the host queue while its oldest record commits, acknowledgments alternating between replicas across four logs with a bound on each marker, a whole-window advance, and a failed marker behind a waiting commit completion
    * - ``test=regs``
      - register map, reset values, read-only and error cases
 
 The message protocol and the commit pipeline are model-checked in Murphi, at the smallest sizes at which requests collide, by ``make model`` outside CI. The message model contains the engine, the three replicas with their in-order completions and credits under both the A0 and the A1 rule, a small window, replica masks, end-of-log rejection and failed completions. It checks that no marker or commit completion comes before the acknowledgments it needs, that the committed sequence only grows, that each descriptor gets one reserved or rejected completion in order, that the completion port is not blocked by the window, the host queue or the credits, and that under the A1 rule a marker can always leave. The pipeline model follows two logs cycle by cycle through the single-port bitmaps and context, with the acknowledgment read-modify-write, the three-cycle scan, the pointer-acknowledged trigger and a wrapping window. It checks that no acknowledgment is lost, that no bit is set for a slot the pointer has passed, that the pointer never passes an unacknowledged slot, that a log advances at most once in three cycles and that no log is left stuck.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3ad9918, after the round-robin commit scan. A later RTL change needs a reason from a report, a review or a failing test, and its commit message names that reason. Under A1 the RTL does not change, and the respin is a script on the routed A0 database.

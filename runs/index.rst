@@ -9,8 +9,11 @@ R02       detailed placement          +5.2        0          +18        0 (trial
 R03       bench on RTL                not run     not run    not run    not run    not run    not run        r03_bench
 R04       detailed route, pass 1      +8.3        0          +9.8 (FF)  0          4,948      10,239         r04_first_route
 R05       detailed placement (CI)     +12.6       0          +17.6      0 (trial)  not run    not measured   below
+R06       detailed route, pass 4      +9.4        0          +10.0 FF   0          79         not measured   r06_gated_clocks_and_preview
+R07       bench on RTL                not run     not run    not run    not run    not run    not run        r07_bench
+R08       final, whole sign-off       -30.0       -81.9      -35.0      0          56         10,054         r08_first_signoff
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
-Slack is at SS for setup and hold, with ideal clocks before the clock tree. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped.
+Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped.
 
 R05 is the continuous-integration flow (``make ci``, eight threads, 959 s in all) run from a fresh clone of commit 92ff0ca, the first with the macro pins on the M4 tracks. It passed the function checks, ``signoff --early`` and ``make flow-check``, and its trial global route had no overflow (21.4% usage, 895,622 µm of wire). It has no record of its own because it decided nothing new.
