@@ -17,3 +17,5 @@ R08       final, whole sign-off       -30.0       -81.9      -35.0      0       
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped.
 
 R05 is the continuous-integration flow (``make ci``, eight threads, 959 s in all) run from a fresh clone of commit 92ff0ca, the first with the macro pins on the M4 tracks. It passed the function checks, ``signoff --early`` and ``make flow-check``, and its trial global route had no overflow (21.4% usage, 895,622 µm of wire). It has no record of its own because it decided nothing new.
+
+``signoff.csv`` holds the figures of R08's whole run, written by ``signoff run signoff/lce.toml --record``.

@@ -52,8 +52,10 @@ sdc           pass     30 of 30
 constrained   pass     26 of 26
 exceptions    pass     3 of 3
 goals         pass     record cycles 12.01
-record        fail     no committed row in runs/signoff.csv
+record        fail     no committed row in runs/signoff.csv; see below
 ============  =======  =====================================================================================
+
+The whole run was repeated with ``--record`` on the same files, with the same verdicts, and wrote ``runs/signoff.csv``, which is committed as the sign-off wrote it.
 
 The project's own checks passed on the same database: ``make layout-check`` (SLVT 8.8% of cells, utilization 54.8%, 67 spare clusters at 2.03% of cell area and 23.9 µm farthest reach, no cell, wire or via in the notch, all 1,666 pins on their edges, ``clk`` latency 142 to 216 ps with 74.5 ps skew and 39.3 ps worst clock-pin slew at TT), ``make scan-sim`` (10,295 scan flops on 16 chains, 1,422 shifts, no bit wrong or unknown) and ``make reset-sim`` (no control output unknown after both resets at 100 ns).
 
