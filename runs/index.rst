@@ -12,6 +12,7 @@ R05       detailed placement (CI)     +12.6       0          +17.6      0 (trial
 R06       detailed route, pass 4      +9.4        0          +10.0 FF   0          79         not measured   r06_gated_clocks_and_preview
 R07       bench on RTL                not run     not run    not run    not run    not run    not run        r07_bench
 R08       final, whole sign-off       -30.0       -81.9      -35.0      0          56         10,054         r08_first_signoff
+R09       detailed placement (CI)     +52.5       0          +17.7      0 (trial)  not run    not measured   below
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped.
@@ -19,3 +20,5 @@ Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 
 R05 is the continuous-integration flow (``make ci``, eight threads, 959 s in all) run from a fresh clone of commit 92ff0ca, the first with the macro pins on the M4 tracks. It passed the function checks, ``signoff --early`` and ``make flow-check``, and its trial global route had no overflow (21.4% usage, 895,622 µm of wire). It has no record of its own because it decided nothing new.
 
 ``signoff.csv`` holds the figures of R08's whole run, written by ``signoff run signoff/lce.toml --record``.
+
+R09 is ``make ci`` from a fresh clone of commit 0a6fa38 with an empty HOME, the first with the round-robin scan and coverage in CI (1,332 s on eight threads beside a routing run). The function checks ended in ``SIGNOFF PARTIAL`` with bench, coverage and mutants open on ``test=latency``, and placement, ``signoff --early``, ``make flow-check`` and ``make flow-check-fails`` passed.
