@@ -509,7 +509,7 @@ The slot is compared with ``ptr[L]`` when the acknowledgment is taken. If they a
 Commit scan
 ~~~~~~~~~~~
 
-The scanner picks pending logs that have not failed in round-robin order, from the log after the last one scanned, and takes all four commit ports for three cycles. A pending log therefore waits for at most one scan of each other pending log. A fixed priority let lower logs under steady acknowledgments hold off a higher log's scan for as long as their traffic lasted (run R07).
+The scanner picks pending logs that have not failed in round-robin order, from the log after the last one scanned, and takes all four commit ports for three cycles. A pending log therefore waits for the scan in progress and then for at most one scan of each other pending log (see `Latency`_). A fixed priority let lower logs under steady acknowledgments hold off a higher log's scan for as long as their traffic lasted (run R07).
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +533,7 @@ A scan that is pending and free to start holds ``ack_ready`` low until it starts
 Markers and commit completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the write in cycle 3 the unit requests one marker per replica in the mask, in replica order, with identifier ``0x8000 + 256 * L``, length 0, address ``BASE + 8`` and the committed sequence after the advance as immediate. The marker carries the committed sequence, which the scanner already has in the context row, so no end offset is kept per slot. The unit also requests one ``COMMITTED`` host completion with the same value, alongside the markers, so the order of the completion and the markers across the two ports is free. The next scan waits until the markers and the completion of the previous one have been taken.
+After the write in cycle 3 the unit requests one marker per replica in the mask, in replica order, with identifier ``0x8000 + 256 * L``, length 0, address ``BASE + 8`` and the committed sequence after the advance as immediate. The marker carries the committed sequence, which the scanner already has in the context row, so no end offset is kept per slot. The unit also requests one ``COMMITTED`` host completion with the same value, alongside the markers, so the order of the completion and the markers across the two ports is free. The next scan starts once the markers of the previous one have been granted by ``lce_wr_arb`` and its completion has been loaded into the commit channel's output register.
 
 Latency
 ~~~~~~~
@@ -579,6 +579,8 @@ With nothing else in flight, the last needed acknowledgment accepted on ``xport_
      - ``xport_wr_valid``
 
 A log's pointer advances at most once in any three cycles, because a scan holds all four ports for three cycles and the next scan starts after its write at the earliest.
+
+Under load the scanner is shared. A scan of a log with m replicas in its mask occupies the scanner for 5 + m cycles when its markers and completion leave at once: the three scan cycles, one cycle per marker, one cycle to load the completion, and one cycle by which an acknowledgment write in flight can delay the next start. This is 8 cycles at three replicas. A log whose scan becomes pending waits first for the scan in progress, which can be its own previous advance, to free the scanner (at most 7 cycles after the cycle in which the log's own scan would have started), and then for at most one scan of each other pending log in round-robin order. With N logs pending, each with three replicas, the first marker of the log is therefore valid on ``xport_wr`` at most 9 + 7 + 8 (N - 1) = 8 N + 8 cycles after its last needed acknowledgment, which is 40 cycles at N = 4. Each cycle in which ``xport_wr_ready`` is low, a replica of a waiting marker has no credit, or the host queue does not take a completion adds one cycle to this bound.
 
 Failed requests
 ---------------
@@ -805,7 +807,11 @@ Layers and power grid
 
 Signals route on M2 to M7. The power grid is the M1 followpins and straps on M8 and M9, joined by via stacks, and the block is fed at its M9 pins. Static IR drop must stay within 3% of each rail (21 mV at 0.7 V) at the workload's power, with 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, 32 mW in all, as estimates.
 
-M9 straps of each net stand every 6 µm, 0.8 µm wide, over the whole core, and M8 straps run over the macros, where no rows lie. The drop is analysed with the supply brought in as a chip would bring it. Each rail has bumps on a 50 µm grid, with the VSS grid offset from the VDD grid by 25 µm in both directions, and each bump's 16 µm pad lands on the M9 straps of its net beneath it. The feed points, three on each strap under a pad, are written from the power grid by ``flow/power_sources.tcl`` (``make power-sources``).
+The rails alternate VSS and VDD from the core's lower edge, one every 0.27 µm row. M9 straps 0.416 µm wide stand every 4 µm for each net over the whole core, so that each macro channel of about 8 µm has a strap of both nets above its rows. Each rail is joined to every M9 strap of its net by a via stack with its cuts at a 0.114 µm pitch, which keeps the V6 to V8 arrays within the deck's spacing. M8 straps 0.3 µm wide run along the rows every 2.16 µm for each net and tie the M9 straps together, so that the current of a bump spreads to the straps that no bump lands on. Each M8 strap is centred on a rail of its own net (VDD on rails 1, 9, 17 and so on, VSS on rails 4, 12, 20, counted from the lower edge), where it joins that rail's via stacks, and stops at the rows' ends, clear of the macros.
+
+The widths follow from the via stacks, whose pads are as wide as the M9 strap above them. An M8 pad 0.5 µm wide or more needs 0.5 µm to the next M8 shape, which would cut the M8 straps off the rails beside them, and an M7 pad must stay within the deck's 640 nm. The M8 straps leave at least 56 nm to the pads of the neighbouring rails' stacks. pdngen stops (PDN-0179) when M8 straps share a grid with the rails' stacks, so ``flow/pdn.tcl`` draws the M8 straps from the rows after the main grid is built.
+
+The drop is analysed with the supply brought in as a chip would bring it. Each rail has bumps on a 50 µm grid, with the VSS grid offset from the VDD grid by 25 µm in both directions, and each bump's 16 µm pad lands on the M9 straps of its net beneath it. The feed points, three on each strap under a pad, are written from the power grid by ``flow/power_sources.tcl`` (``make power-sources``). Run R08's grid had no M8 straps in the core, so a strap that no bump reached was fed only through the rails, and the drop was 26.6% on VDD and 56.6% on VSS.
 
 Area budget
 ~~~~~~~~~~~
