@@ -196,6 +196,8 @@ module lce_tb;
   int rule_number[$];
   int rule_replica[$];
 
+  bit core_known;
+  bit mgmt_known;
   int core_low;
   longint since_fall;
   longint release_cycle;
@@ -230,15 +232,19 @@ module lce_tb;
   int commit_bound;
   int commit_worst;
   int commit_worst_of[LOGS];
+  int commit_stalled_of[LOGS];
+  int commit_stalled;
   int due_log[$];
   int due_value[$];
   longint due_cycle[$];
+  int due_stalled[$];
 
   int seq_log;
   int seq_replica[$];
   int seq_value[$];
   int host_log;
   int host_kind[$];
+  int host_reason[$];
   int host_value[$];
   int queue_room;
   int failed_rejects[LOGS];
@@ -353,17 +359,32 @@ module lce_tb;
     latency_ack = -1;
   endfunction
 
+  // a waiting commit is charged with each cycle in which the work request port is stalled, a replica has no free
+  // credit or the host port holds a completion back
+  function automatic bit commit_stall();
+    for (int r = 0; r < REPLICAS; r++) if (model.loaded[r] - model.outstanding[r] < 1) return 1;
+    return !xport_wr_ready || (host_cpl_valid && !host_cpl_ready);
+  endfunction
+
   function automatic void watch_commit_due();
     int log = xport_wr_data[21:16];
-    if (!xport_wr_valid || xport_wr_data[3:0] != 4'(OP_MARKER)) return;
-    for (int i = due_log.size() - 1; i >= 0; i--)
-      if (due_log[i] == log && due_value[i] <= int'(xport_wr_data[119:88])) begin
-        if (int'(cycle - due_cycle[i]) > commit_worst) commit_worst = int'(cycle - due_cycle[i]);
-        if (int'(cycle - due_cycle[i]) > commit_worst_of[log]) commit_worst_of[log] = int'(cycle - due_cycle[i]);
-        due_log.delete(i);
-        due_value.delete(i);
-        due_cycle.delete(i);
-      end
+    int latency;
+    if (xport_wr_valid && xport_wr_data[3:0] == 4'(OP_MARKER))
+      for (int i = due_log.size() - 1; i >= 0; i--)
+        if (due_log[i] == log && due_value[i] <= int'(xport_wr_data[119:88])) begin
+          latency = int'(cycle - due_cycle[i]);
+          if (latency > commit_worst) commit_worst = latency;
+          if (due_stalled[i] > commit_stalled) commit_stalled = due_stalled[i];
+          if (latency - due_stalled[i] > commit_worst_of[log] - commit_stalled_of[log]) begin
+            commit_worst_of[log] = latency;
+            commit_stalled_of[log] = due_stalled[i];
+          end
+          due_log.delete(i);
+          due_value.delete(i);
+          due_cycle.delete(i);
+          due_stalled.delete(i);
+        end
+    if (commit_stall()) foreach (due_stalled[i]) due_stalled[i]++;
   endfunction
 
   function automatic void watch_payload_out();
@@ -419,6 +440,7 @@ module lce_tb;
             due_log.push_back(request.log);
             due_value.push_back(model.prefix[request.log]);
             due_cycle.push_back(cycle);
+            due_stalled.push_back(0);
           end
           if (request.log == latency_log && !request.error) latency_ack = cycle;
         end
@@ -473,6 +495,7 @@ module lce_tb;
       failed_rejects[host_cpl_data[11:6]]++;
     if (int'(host_cpl_data[11:6]) == host_log) begin
       host_kind.push_back(int'(host_cpl_data[3:0]));
+      host_reason.push_back(int'(host_cpl_data[5:4]));
       host_value.push_back(int'(host_cpl_data[63:32]));
     end
     model.on_host(host_cpl_data);
@@ -575,6 +598,7 @@ module lce_tb;
     due_log.delete();
     due_value.delete();
     due_cycle.delete();
+    due_stalled.delete();
   endfunction
 
   function automatic void watch_core_reset();
@@ -587,6 +611,7 @@ module lce_tb;
       core_low++;
       clearing = 0;
       if (core_low >= RESET_SETTLE) begin
+        core_known = 1;
         inputs_closed = 1;
         outputs_idle = 1;
       end
@@ -669,20 +694,24 @@ module lce_tb;
   endfunction
 
   // an input reaches the engine a cycle after its transfer, so outputs of the same edge are judged first
+  // core outputs are neither judged nor taken as transfers until the core reset has acted once, because a netlist
+  // starts from random flop values
   always @(posedge clk) begin
     cycle++;
     if (trace) trace_transfers();
     model.cycle = cycle;
     model.tick();
-    watch_port_rules();
-    watch_marker_latency();
-    watch_commit_due();
-    watch_wr();
-    watch_payload_out();
-    watch_host();
-    watch_descriptor();
-    watch_payload_in();
-    watch_completion();
+    if (core_known) begin
+      watch_port_rules();
+      watch_marker_latency();
+      watch_commit_due();
+      watch_wr();
+      watch_payload_out();
+      watch_host();
+      watch_descriptor();
+      watch_payload_in();
+      watch_completion();
+    end
     watch_core_reset();
     xport_wr_ready <= !wr_hold && $urandom_range(99) < wr_ready_pct;
     xport_pay_tready <= !pay_hold && $urandom_range(99) < pay_ready_pct;
@@ -695,14 +724,18 @@ module lce_tb;
 
   // register port
 
+  // the register port is judged only once the management reset has acted
   always @(posedge mgmt_clk) begin
     mgmt_cycle++;
     mgmt_low = mgmt_rst_n ? 0 : mgmt_low + 1;
-    if (reg_ack && !reg_req && (mgmt_low == 0 || mgmt_low > MGMT_SETTLE)) fail("reg_ack with no access");
-    if (reg_ack && ack_last) fail("reg_ack longer than one cycle");
-    if (reg_ack && mgmt_low > MGMT_SETTLE) fail("reg_ack in management reset");
-    if (mgmt_low == 0 && mgmt_cycle > 20 && $isunknown(reg_ack)) fail("reg_ack unknown");
-    ack_last = reg_ack;
+    if (mgmt_low > MGMT_SETTLE) mgmt_known = 1;
+    if (mgmt_known) begin
+      if (reg_ack && !reg_req && (mgmt_low == 0 || mgmt_low > MGMT_SETTLE)) fail("reg_ack with no access");
+      if (reg_ack && ack_last) fail("reg_ack longer than one cycle");
+      if (reg_ack && mgmt_low > MGMT_SETTLE) fail("reg_ack in management reset");
+      if (mgmt_low == 0 && $isunknown(reg_ack)) fail("reg_ack unknown");
+    end
+    ack_last = mgmt_known && reg_ack;
   end
 
   task automatic reg_access(input bit write, input bit [9:0] address, input bit [31:0] data, input bit now,
@@ -1080,6 +1113,7 @@ module lce_tb;
 
   task automatic test_limits();
     int held;
+    int failures = 0;
     longint accepted;
     longint issued;
     longint beats;
@@ -1237,6 +1271,33 @@ module lce_tb;
     reg_read(REG_FAILED + 1, value);
     if (value != (32'h1 << (41 - 32) | 32'h1 << (50 - 32) | 32'h1 << (55 - 32)))
       fail($sformatf("FAILED1 reads 0x%08h", value));
+
+    // failed fetch-and-add while write completions of replicas 1 and 2 arrive
+    // the FAILED completion must give replica 0, not the replica of the completions around it
+    add_log(20, 3'b111);
+    host_log = 20;
+    host_kind.delete();
+    host_reason.delete();
+    host_value.delete();
+    hold_write = '{0, 1, 1};
+    repeat (10) void'(append(7, 64));
+    wait_requests(1, 10, 3000);
+    wait_requests(2, 10, 3000);
+    wait_replica_idle(0, 3000);
+    fail_request(OP_FAA, 20, -1, 0);
+    void'(append(20, 200));
+    for (int waited = 0; !model.failed[20] && waited < 3000; waited++) @(posedge clk);
+    hold_write = '{0, 0, 0};
+    drain(20000);
+    foreach (host_kind[i])
+      if (host_kind[i] == KIND_FAILED) begin
+        failures++;
+        if (host_reason[i] != 0)
+          fail($sformatf("check faa_fail_cause: log 20 FAILED with replica %0d after a failed fetch-and-add", host_reason[i]));
+      end
+    if (failures != 1) fail($sformatf("check faa_fail_cause: log 20 has %0d FAILED completions, expected 1", failures));
+    else $display("check faa_fail_cause: log 20 FAILED with replica 0 while replicas 1 and 2 complete");
+    host_log = -1;
     check_at_rest();
   endtask
 
@@ -1718,36 +1779,52 @@ module lce_tb;
 
   // acknowledgments alternating between replicas 1 and 2
   // replica 0 is left free because it also returns the fetch-and-adds
+  // with N logs of three replicas pending, a marker may come up to 8 N + 8 cycles after the acknowledgment that
+  // completes its record, and each stalled cycle of the ports or credits adds one to that
   task automatic starved_scan_case(int logs[$], int rounds);
     int acks = 2 * rounds * logs.size();
+    foreach (logs[i])
+      if (replica_count(logs[i]) != 3)
+        fail($sformatf("check scan_starved: log %0d has %0d replicas, the bound needs three", logs[i], replica_count(logs[i])));
     hold_write = '{0, 1, 1};
     for (int round = 0; round < rounds; round++) foreach (logs[i]) void'(append(logs[i], small_length()));
     wait_requests(1, rounds * logs.size(), 6000);
     wait_requests(2, rounds * logs.size(), 6000);
     wait_replica_idle(0, 3000);
+
+    // every reservation has reached the host, so no retire competes with a commit for the host queue
+    wait_host_quiet(3000);
+    wr_hold = 0;
+    wr_ready_pct = 100;
+    host_hold = 0;
+    host_ready_pct = 100;
     cpl_gap_pct = 0;
     cpl_alternate = 1;
     commit_watch = 1;
     commit_worst = 0;
-    foreach (logs[i]) commit_worst_of[logs[i]] = 0;
-    // each other log may advance once first, and an advance holds the scanner for its three cycles and until its
-    // markers, one a cycle, are taken
-    commit_bound = MARKER_LATENCY + 8 * (logs.size() - 1);
+    commit_stalled = 0;
+    foreach (logs[i]) begin
+      commit_worst_of[logs[i]] = 0;
+      commit_stalled_of[logs[i]] = 0;
+    end
+    commit_bound = 8 * logs.size() + 8;
     hold_write = '{0, 0, 0};
     drain(6000);
+
     if (due_log.size() > 0)
       fail($sformatf("check scan_starved: log %0d never commits its first %0d records", due_log[0], due_value[0]));
-    $display("check scan_starved: %0d acknowledgments over %0d logs, marker at most %0d cycles after the acknowledgment that completes it (bound %0d)",
-             acks, logs.size(), commit_worst, commit_bound);
+    $display("check scan_starved: %0d acknowledgments over %0d logs, marker at most %0d cycles after the acknowledgment that completes it, at most %0d stalled cycles (bound %0d = 8 N + 8 at N = %0d)",
+             acks, logs.size(), commit_worst, commit_stalled, commit_bound, logs.size());
     foreach (logs[i])
-      if (commit_worst_of[logs[i]] > commit_bound)
-        fail($sformatf("check scan_starved: log %0d marker up to %0d cycles after the acknowledgment that completes its record, above %0d",
-                       logs[i], commit_worst_of[logs[i]], commit_bound));
+      if (commit_worst_of[logs[i]] - commit_stalled_of[logs[i]] > commit_bound)
+        fail($sformatf("check scan_starved: log %0d marker %0d cycles after the acknowledgment that completes its record, %0d of them stalled, above the bound of %0d (8 N + 8 at N = %0d)",
+                       logs[i], commit_worst_of[logs[i]], commit_stalled_of[logs[i]], commit_bound, logs.size()));
     commit_watch = 0;
     cpl_alternate = 0;
     due_log.delete();
     due_value.delete();
     due_cycle.delete();
+    due_stalled.delete();
   endtask
 
   // one scan over the whole window
@@ -2129,6 +2206,7 @@ module lce_tb;
     commit_watch = 0;
     commit_bound = 0;
     commit_worst = 0;
+    commit_stalled = 0;
     seq_log = -1;
     host_log = -1;
     queue_room = 0;
@@ -2140,6 +2218,8 @@ module lce_tb;
     pay_blocked = 0;
     cpl_on = 0;
     cpl_taken = 0;
+    core_known = 0;
+    mgmt_known = 0;
     core_low = 0;
     since_fall = 0;
     release_cycle = 0;
