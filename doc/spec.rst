@@ -807,11 +807,11 @@ Layers and power grid
 
 Signals route on M2 to M7. The power grid is the M1 followpins and straps on M8 and M9, joined by via stacks, and the block is fed at its M9 pins. Static IR drop must stay within 3% of each rail (21 mV at 0.7 V) at the workload's power, with 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, 32 mW in all, as estimates.
 
-The rails alternate VSS and VDD from the core's lower edge, one every 0.27 µm row. M9 straps 0.416 µm wide stand every 4 µm for each net over the whole core, so that each macro channel of about 8 µm has a strap of both nets above its rows. Each rail is joined to every M9 strap of its net by a via stack with its cuts at a 0.114 µm pitch, which keeps the V6 to V8 arrays within the deck's spacing. M8 straps 0.3 µm wide run along the rows every 2.16 µm for each net and tie the M9 straps together, so that the current of a bump spreads to the straps that no bump lands on. Each M8 strap is centred on a rail of its own net (VDD on rails 1, 9, 17 and so on, VSS on rails 4, 12, 20, counted from the lower edge), where it joins that rail's via stacks, and stops at the rows' ends, clear of the macros.
+The rails alternate VSS and VDD from the core's lower edge, one every 0.27 µm row. M9 straps 0.416 µm wide stand every 4 µm for each net over the whole core, so that each macro channel of about 8 µm has a strap of both nets above its rows. Each rail is joined to every M9 strap of its net by a via stack of one cut a level, and each macro's M4 pins are joined to the M9 straps above them by stacks of four cuts a level, all at a 0.114 µm cut pitch, which keeps the V6 to V8 arrays within the deck's spacing. M8 straps 0.3 µm wide run across the whole outline every 2.16 µm for each net and tie the M9 straps together, so that the current of a bump spreads to the straps that no bump lands on. Each M8 strap is centred on a rail of its own net (VDD on rails 1, 9, 17 and so on, VSS on rails 4, 12, 20, counted from the lower edge), where it joins that rail's via stacks.
 
-The widths follow from the via stacks, whose pads are as wide as the M9 strap above them. An M8 pad 0.5 µm wide or more needs 0.5 µm to the next M8 shape, which would cut the M8 straps off the rails beside them, and an M7 pad must stay within the deck's 640 nm. The M8 straps leave at least 56 nm to the pads of the neighbouring rails' stacks. pdngen stops (PDN-0179) when M8 straps share a grid with the rails' stacks, so ``flow/pdn.tcl`` draws the M8 straps from the rows after the main grid is built.
+The widths follow from the via stacks. A stack's M8 pad is as wide as the M9 strap above it, and an M8 pad 0.5 µm wide or more needs 0.5 µm to the next M8 shape, which would cut the M8 straps off the rails beside them. An M7 pad must also stay within the deck's 640 nm. The M8 straps leave at least 56 nm to the pads of the neighbouring rails' stacks. Over a macro an M8 strap crosses the M4 pin rows of the other net, and the stacks of the pin row under it are left out, which takes about a fifth of each macro's stacks. A rail stack has one cut a level because a stack of four cuts had pads 0.4 µm wide on M2 to M7, against which the router left shorts (run R11). pdngen stops (PDN-0179) when M8 straps share a grid with the rails' stacks, so ``flow/pdn.tcl`` draws the M8 straps after the main grid is built and lets pdngen add only their vias to M9.
 
-The drop is analysed with the supply brought in as a chip would bring it. Each rail has bumps on a 50 µm grid, with the VSS grid offset from the VDD grid by 25 µm in both directions, and each bump's 16 µm pad lands on the M9 straps of its net beneath it. The feed points, three on each strap under a pad, are written from the power grid by ``flow/power_sources.tcl`` (``make power-sources``). Run R08's grid had no M8 straps in the core, so a strap that no bump reached was fed only through the rails, and the drop was 26.6% on VDD and 56.6% on VSS.
+The drop is analysed with the supply brought in as a chip would bring it. Each rail has bumps on a 50 µm grid, with the VSS grid offset from the VDD grid by 25 µm in both directions, and each bump's 16 µm pad lands on the M9 straps of its net beneath it. The feed points, three on each strap under a pad, are written from the power grid by ``flow/power_sources.tcl`` (``make power-sources``). Run R08's grid had no M8 straps in the core, so a strap that no bump reached was fed only through the rails, and the drop was 26.6% on VDD and 56.6% on VSS. In run R11 the M8 straps stopped at the macros, so each channel between macro columns was fed only by the bumps above it, and the drop was 8.9% on VDD and 13.5% on VSS, worst in the channels that no bump of the net reached.
 
 Area budget
 ~~~~~~~~~~~

@@ -8,11 +8,21 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 free_test_controls
 
+# scan inputs as in the test modes
+# The functional constraints hold the scan inputs at 0, and repair skips a constant net. Each chain's head,
+# from its scan_in buffer to the first flop, then kept its placement wire (up to 658 ps of slew and -35 ps
+# of hold in run R11). Here they get the test modes' minimum input delay at the mean clock arrival.
+unset_case_analysis [get_ports {scan_in[*]}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock [expr {$chain == $management_chain ? "mgmt_clk" : "clk"}]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+}
+
 set reports $::env(LCE_REPORTS)
 file mkdir $reports
 
 # layers
-# The macro grid holds M8 and M9. Clocks stay on M4 and above, where the tree was estimated.
+# The grid holds M8 and M9. Clocks stay on M4 and above, where the tree was estimated.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 # M2 and M3 are kept half and a third free for pin access, where the trial route used them most
@@ -28,13 +38,16 @@ estimate_parasitics -global_routing
 report_corner_slack "after global route"
 
 # repair on routed parasitics
-repair_design
+# Extraction read about 10% more slew than the global routes on a few long nets in run R11.
+set slew_margin 15
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-set setup_margin 5
+# sign-off read 15 ps less than the flow's own extraction on the transport ready input in run R11
+set setup_margin 20
 set hold_margin 10
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 global_route -start_incremental

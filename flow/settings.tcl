@@ -39,6 +39,7 @@ set m8_width 0.3
 set m8_pitch 2.16
 set m8_first_vdd_rail 1
 set m8_vss_rail_step 3
+set m8_clearance 0.05
 # every macro channel holds about 8 um of rows and needs an M9 strap of both nets over it
 # An M9 strap under 0.5 um keeps its M8 pads in the via stacks on the narrow spacing, and its M7 pads
 # within the deck's 640 nm.
