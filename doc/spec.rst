@@ -811,6 +811,8 @@ The rails alternate VSS and VDD from the core's lower edge, one every 0.27 µm r
 
 The widths follow from the via stacks. A stack's M8 pad is as wide as the M9 strap above it, and an M8 pad 0.5 µm wide or more needs 0.5 µm to the next M8 shape, which would cut the M8 straps off the rails beside them. An M7 pad must also stay within the deck's 640 nm. The M8 straps leave at least 56 nm to the pads of the neighbouring rails' stacks. Over a macro an M8 strap crosses the M4 pin rows of the other net, and the stacks of the pin row under it are left out, which takes about a fifth of each macro's stacks. A rail stack has one cut a level because a stack of four cuts had pads 0.4 µm wide on M2 to M7, against which the router left shorts (run R11). pdngen stops (PDN-0179) when M8 straps share a grid with the rails' stacks, so ``flow/pdn.tcl`` draws the M8 straps after the main grid is built and lets pdngen add only their vias to M9.
 
+A macro stack whose M8 pad reaches within 50 nm of a strap without lying inside a strap of its own net leaves a step or a gap under 40 nm on M8 (run R13). The stage after detailed routing (``flow/grid_repair.tcl``) takes those stacks out, about one in eight of the macros' stacks, and changes no signal wire.
+
 The drop is analysed with the supply brought in as a chip would bring it. Each rail has bumps on a 50 µm grid, with the VSS grid offset from the VDD grid by 25 µm in both directions, and each bump's 16 µm pad lands on the M9 straps of its net beneath it. The feed points, three on each strap under a pad, are written from the power grid by ``flow/power_sources.tcl`` (``make power-sources``). Run R08's grid had no M8 straps in the core, so a strap that no bump reached was fed only through the rails, and the drop was 26.6% on VDD and 56.6% on VSS. In run R11 the M8 straps stopped at the macros, so each channel between macro columns was fed only by the bumps above it, and the drop was 8.9% on VDD and 13.5% on VSS, worst in the channels that no bump of the net reached.
 
 Area budget

@@ -13,6 +13,11 @@ R06       detailed route, pass 4      +9.4        0          +10.0 FF   0       
 R07       bench on RTL                not run     not run    not run    not run    not run    not run        r07_bench
 R08       final, whole sign-off       -30.0       -81.9      -35.0      0          56         10,054         r08_first_signoff
 R09       detailed placement (CI)     +52.5       0          +17.7      0 (trial)  not run    not measured   below
+R10       bench on RTL                not run     not run    not run    not run    not run    not run        r10_bench
+R11       final, whole sign-off       -2.2        -3.7       -25.4      0          48         10,076         r11_grid_mesh_and_scan_heads
+R12       detailed placement (CI)     +82.2       0          +18.2      0 (trial)  not run    not measured   below
+R13       final, whole sign-off       -4.5        -4.5       -5.3       0          200        10,020         r14_mesh_signoff
+R14       grid repair, sign-off       -4.5        -4.5       -5.4       0          1          10,020         r14_mesh_signoff
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped.
@@ -22,3 +27,5 @@ R05 is the continuous-integration flow (``make ci``, eight threads, 959 s in all
 ``signoff.csv`` holds the figures of R08's whole run, written by ``signoff run signoff/lce.toml --record``.
 
 R09 is ``make ci`` from a fresh clone of commit 0a6fa38 with an empty HOME, the first with the round-robin scan and coverage in CI (1,332 s on eight threads beside a routing run). The function checks ended in ``SIGNOFF PARTIAL`` with bench, coverage and mutants open on ``test=latency``, and placement, ``signoff --early``, ``make flow-check`` and ``make flow-check-fails`` passed.
+
+R12 is ``make ci`` from a fresh clone of commit dee99f8 with an empty HOME (771 s on seven cores beside a routing run), the first in which the bench passes. The function checks passed in full (lock not applicable in a clone without the lock), as did ``signoff --early`` on the placed database (placement, constraints, exceptions, SDC), ``make flow-check`` and ``make flow-check-fails``. Placed slack at SS with ideal clocks was +82.2 ps for setup and +18.2 ps for hold.
