@@ -125,21 +125,54 @@ def paths(tokens):
     return rule, found
 
 
-def held(def_path, names, lef, out, stubs_out):
-    """The wires of every routed net not in names, as rectangles and vias, and the V1 vias of the others."""
+def segments(name, points, half):
+    """The rectangles of a path's segments, each with its two end points."""
+    for start, end in zip(points, points[1:]):
+        (_, x1, y1, e1), (_, x2, y2, e2) = start, end
+        e1 = half if e1 is None else e1
+        e2 = half if e2 is None else e2
+        if x1 == x2 and y1 == y2:
+            continue
+        if y1 == y2:
+            low, high = (x1 - e1, x2 + e2) if x1 < x2 else (x2 - e2, x1 + e1)
+            yield (x1, y1), (x2, y2), (low, y1 - half, high, y1 + half)
+        elif x1 == x2:
+            low, high = (y1 - e1, y2 + e2) if y1 < y2 else (y2 - e2, y1 + e1)
+            yield (x1, y1), (x2, y2), (x1 - half, low, x1 + half, high)
+        else:
+            raise SystemExit(f"net {name} has a diagonal segment")
+
+
+def held(def_path, names, lef, out, stubs_out, segments_out=None):
+    """The wires of every routed net not in names, as rectangles and vias, and the V1 vias of the others.
+    With segments_out, also the M2 segments of the nets in names that end at or pass over one of their
+    V1 vias on a pin, as 'segment NET X Y X1 Y1 X2 Y2' (the via's point and the segment's rectangle)."""
     units = def_units(def_path)
     widths = routing_widths(lef, units)
     rules = nondefault_widths(def_path)
     count = 0
-    with open(out, "w") as stream, open(stubs_out, "w") as stubs:
+    with open(out, "w") as stream, open(stubs_out, "w") as stubs, \
+            open(segments_out or "/dev/null", "w") as segments_stream:
         for name, tokens in net_statements(def_path):
             if name in names:
                 # The V1 vias on pins carry the only router shapes on M1, so they stay where the route put them.
-                for layer, items, taper in paths(tokens)[1]:
+                rule, found = paths(tokens)
+                points = []
+                for layer, items, taper in found:
                     vias = [item for item in items if item[0] == "via"]
                     if layer == "M1" and vias:
                         point = items[0]
                         stubs.write(f"stub {vias[0][1]} {point[1]} {point[2]}\n")
+                        points.append((point[1], point[2]))
+                for layer, items, taper in found:
+                    if layer != "M2":
+                        continue
+                    width = rules[rule].get(layer, widths[layer]) if rule and not taper else widths[layer]
+                    path_points = [item for item in items if item[0] == "point"]
+                    for (x1, y1), (x2, y2), box in segments(name, path_points, width // 2):
+                        for x, y in points:
+                            if min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2):
+                                segments_stream.write(f"segment {name} {x} {y} {' '.join(map(str, box))}\n")
                 continue
             rule, found = paths(tokens)
             if not found:
@@ -150,20 +183,8 @@ def held(def_path, names, lef, out, stubs_out):
                 width = rules[rule].get(layer, widths[layer]) if rule and not taper else widths[layer]
                 half = width // 2
                 points = [item for item in items if item[0] == "point"]
-                for start, end in zip(points, points[1:]):
-                    (_, x1, y1, e1), (_, x2, y2, e2) = start, end
-                    e1 = half if e1 is None else e1
-                    e2 = half if e2 is None else e2
-                    if x1 == x2 and y1 == y2:
-                        continue
-                    if y1 == y2:
-                        low, high = (x1 - e1, x2 + e2) if x1 < x2 else (x2 - e2, x1 + e1)
-                        stream.write(f"rect {layer} {low} {y1 - half} {high} {y1 + half}\n")
-                    elif x1 == x2:
-                        low, high = (y1 - e1, y2 + e2) if y1 < y2 else (y2 - e2, y1 + e1)
-                        stream.write(f"rect {layer} {x1 - half} {low} {x1 + half} {high}\n")
-                    else:
-                        raise SystemExit(f"net {name} has a diagonal segment")
+                for _, _, (low_x, low_y, high_x, high_y) in segments(name, points, half):
+                    stream.write(f"rect {layer} {low_x} {low_y} {high_x} {high_y}\n")
                 current = points[0] if points else None
                 for item in items:
                     if item[0] == "point":
@@ -202,7 +223,7 @@ def main():
     with open(sys.argv[3]) as stream:
         names = {line.strip() for line in stream if line.strip()}
     if command == "held":
-        held(sys.argv[2], names, sys.argv[4], sys.argv[5], sys.argv[6])
+        held(sys.argv[2], names, sys.argv[4], sys.argv[5], sys.argv[6], sys.argv[7] if len(sys.argv) > 7 else None)
     elif command == "routed":
         routed(sys.argv[2], names, sys.argv[4])
     else:

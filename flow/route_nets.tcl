@@ -10,6 +10,10 @@ file mkdir $reports $work
 # net it sees and reading the database there crashed. Only the new wiring of the changed nets comes back.
 write_def $work/rewired.def
 set blockages [expr {[info exists ::env(LCE_BLOCKAGES)] ? $::env(LCE_BLOCKAGES) : ""}]
+# pad patches of the metal-only respin (flow/route_repair.tcl): the kept pin vias that get their start
+# database's M2 segment back, and those segments
+set pad_patches [expr {[info exists ::env(LCE_PAD_PATCHES)] ? $::env(LCE_PAD_PATCHES) : ""}]
+set pad_segments [expr {[info exists ::env(LCE_PAD_SEGMENTS)] ? $::env(LCE_PAD_SEGMENTS) : ""}]
 
 # the V1 via that the detailed route added to the technology, for the scratch session's LEF
 set dbu [$tech getDbUnitsPerMicron]
@@ -29,9 +33,10 @@ puts $stream "END LIBRARY"
 close $stream
 set python $::env(PYTHON_EXE)
 exec $python flow/route_def_wires.py held $work/rewired.def $::env(LCE_NETS) \
-    $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $work/held.txt $work/stubs.txt >@ stdout 2>@ stderr
+    $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $work/held.txt $work/stubs.txt $work/segments.txt >@ stdout 2>@ stderr
 exec env LCE_DEF=$work/rewired.def LCE_VIA_LEF=$work/route_vias.lef LCE_HELD=$work/held.txt LCE_STUBS=$work/stubs.txt LCE_KEPT=$work/kept.txt LCE_NETS=$::env(LCE_NETS) \
-    LCE_ROUTED_DEF=$work/routed.def LCE_REPORTS=$reports LCE_BLOCKAGES=$blockages \
+    LCE_ROUTED_DEF=$work/routed.def LCE_REPORTS=$reports LCE_BLOCKAGES=$blockages LCE_PADS=$work/pads.txt \
+    LCE_PAD_PATCHES=$pad_patches LCE_PAD_SEGMENTS=$pad_segments \
     openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/route_scratch.tcl >@ stdout 2>@ stderr
 exec $python flow/route_def_wires.py routed $work/routed.def $::env(LCE_NETS) $work/routed.txt >@ stdout 2>@ stderr
 
@@ -56,8 +61,8 @@ while {[gets $stream line] >= 0} {
         dict set steps $name [list [list rule -]]
     }
     dict lappend steps $name [list path M1 rule] [list point $x $y] [list via $via]
-    if {[llength $patch]} {
-        dict lappend steps $name [concat rect $patch]
+    foreach {x1 y1 x2 y2} $patch {
+        dict lappend steps $name [list rect $x1 $y1 $x2 $y2]
     }
 }
 close $stream

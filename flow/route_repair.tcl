@@ -88,6 +88,14 @@ set input $::env(LCE_INPUT)
 set rounds [expr {$hold_others ? 6 : 4}]
 set blockage_file $work/blockages.txt
 close [open $blockage_file w]
+# With LCE_NETS, a kept pin via whose M2 pad lies in a corner-spacing marker gets back, in the next round,
+# the M2 segment that the start database's wire had over it (flow/route_scratch.tcl), in place of a
+# blockage. The segments are those of the first round's input.
+set pad_patch_file $work/pad_patches.txt
+set pad_segment_file $work/pad_segments.txt
+close [open $pad_patch_file w]
+set pad_patch_count 0
+set patched_pads {}
 set best_count -1
 for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     set list_file $work/round_${round}_nets.txt
@@ -95,8 +103,30 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     puts -nonewline $stream [join $nets \n]
     close $stream
     set routed $work/round_$round.odb
+    set pad_settings {}
+    if {$hold_others && $pad_patch_count > 0} {
+        set pad_settings [list LCE_PAD_PATCHES=$pad_patch_file LCE_PAD_SEGMENTS=$pad_segment_file]
+    }
     exec env LCE_INPUT=$input LCE_OUTPUT=$routed LCE_NETS=$list_file LCE_REPORTS=$work LCE_BLOCKAGES=$blockage_file \
-        openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/route_nets.tcl >@ stdout 2>@ stderr
+        {*}$pad_settings openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/route_nets.tcl >@ stdout 2>@ stderr
+    set scratch [file rootname $routed]_scratch
+    if {$hold_others && $round == 1} {
+        file copy -force $scratch/segments.txt $pad_segment_file
+    }
+
+    # M2 pads of the kept pin vias of this round, as {x y {x1 y1 x2 y2}}
+    set pad_boxes {}
+    if {$hold_others} {
+        set stream [open $scratch/pads.txt]
+        while {[gets $stream line] >= 0} {
+            lassign [split $line " "] kind owner via x y x1 y1 x2 y2
+            if {$kind ne "pad"} {
+                error "unread line in $scratch/pads.txt: $line"
+            }
+            lappend pad_boxes [list $x $y [list $x1 $y1 $x2 $y2]]
+        }
+        close $stream
+    }
 
     set check_report $work/round_${round}_check.rpt
     set check_script $work/round_${round}_check.tcl
@@ -162,7 +192,25 @@ close $out
         if {!$hit} continue
         puts "round $round: $type on $layer at $box, nets $marker_nets"
         dict set seen_touching [list $type $layer $box] 1
-        if {$hold_others} {
+        set patched 0
+        if {$hold_others && $layer eq "M2" && [regexp -nocase {corner} $type]} {
+            lassign $box x1 y1 x2 y2
+            set stream [open $pad_patch_file a]
+            foreach pad $pad_boxes {
+                lassign $pad x y pad_box
+                lassign $pad_box px1 py1 px2 py2
+                if {max($x1, $px1) <= min($x2, $px2) && max($y1, $py1) <= min($y2, $py2)
+                        && ![dict exists $patched_pads "$x $y"]} {
+                    puts $stream "$x $y"
+                    dict set patched_pads "$x $y" 1
+                    incr pad_patch_count
+                    set patched 1
+                    puts "round $round: the kept pin via at ($x, $y) gets its start database's M2 segment in the next round"
+                }
+            }
+            close $stream
+        }
+        if {$hold_others && !$patched} {
             lassign $box x1 y1 x2 y2
             set stream [open $blockage_file a]
             puts $stream "$layer [expr {$x1 - 40}] [expr {$y1 - 40}] [expr {$x2 + 40}] [expr {$y2 + 40}]"

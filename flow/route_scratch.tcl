@@ -283,6 +283,68 @@ foreach iterm $pins {
     dict set pin_vias [$iterm getName] $staying
 }
 
+# pad patches of the metal-only respin
+# A kept pin via whose M2 pad an earlier round found in a corner-spacing marker gets back the M2 segment
+# that the start database's wire of that pin had over it: there that wire covered the pad's corner, and
+# the scratch router cannot mend a spacing between the pad and a held wire, since both are fixed here.
+# A segment that would touch another net's M2 shape is left out.
+set pad_patches {}
+if {[info exists ::env(LCE_PAD_PATCHES)] && $::env(LCE_PAD_PATCHES) ne "" && [file exists $::env(LCE_PAD_PATCHES)]
+        && [file size $::env(LCE_PAD_PATCHES)] > 0} {
+    set wanted {}
+    set stream [open $::env(LCE_PAD_PATCHES)]
+    while {[gets $stream line] >= 0} {
+        if {[string trim $line] eq ""} continue
+        lassign [split [string trim $line] " "] x y
+        dict set wanted "$x $y" 1
+    }
+    close $stream
+    if {![info exists ::env(LCE_PAD_SEGMENTS)] || ![file exists $::env(LCE_PAD_SEGMENTS)]} {
+        error "pad patches are asked for without the start database's segments"
+    }
+    set segments {}
+    set stream [open $::env(LCE_PAD_SEGMENTS)]
+    while {[gets $stream line] >= 0} {
+        lassign [split $line " "] kind owner x y x1 y1 x2 y2
+        if {$kind ne "segment"} {
+            error "unread line in $::env(LCE_PAD_SEGMENTS): $line"
+        }
+        dict lappend segments "$x $y" [list $x1 $y1 $x2 $y2]
+    }
+    close $stream
+    foreach iterm $pins {
+        if {![dict exists $pin_vias [$iterm getName]]} continue
+        set net [[$iterm getNet] getName]
+        foreach item [dict get $pin_vias [$iterm getName]] {
+            lassign $item name x y
+            if {![dict exists $wanted "$x $y"]} continue
+            if {![dict exists $segments "$x $y"]} {
+                puts "pin [$iterm getName]: the kept via at ($x, $y) has no M2 segment in the start database"
+                continue
+            }
+            foreach box [dict get $segments "$x $y"] {
+                lassign $box x1 y1 x2 y2
+                set touching ""
+                foreach shape [concat $::m2_shapes $::cell_shapes] {
+                    lassign $shape other qx1 qy1 qx2 qy2
+                    if {$other eq $net} continue
+                    if {max($x1, $qx1) <= min($x2, $qx2) && max($y1, $qy1) <= min($y2, $qy2)} {
+                        set touching $other
+                        break
+                    }
+                }
+                if {$touching ne ""} {
+                    puts "pin [$iterm getName]: the start database's M2 segment $box at the via at ($x, $y) touches $touching and is left out"
+                    continue
+                }
+                dict lappend pad_patches "$x $y" [list [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]
+                lappend m2_shapes [list $net $x1 $y1 $x2 $y2]
+                puts "pin [$iterm getName]: the kept via at ($x, $y) gets the start database's M2 segment $box"
+            }
+        }
+    }
+}
+
 # new vias where a pin has none left, on an M2 track and within an upright part of the pin
 # A pin with an M2 shape of its own is left to the router, which takes it on M2.
 set tracks [[$block findTrackGrid $m2] getGridY]
@@ -345,6 +407,7 @@ foreach iterm $pins {
     dict incr pin_count [[$iterm getNet] getName] $count
 }
 set kept [open $::env(LCE_KEPT) w]
+set pads [open $::env(LCE_PADS) w]
 set count 0
 foreach iterm $pins {
     if {![dict exists $pin_vias [$iterm getName]] || ![llength [dict get $pin_vias [$iterm getName]]]} continue
@@ -362,6 +425,16 @@ foreach iterm $pins {
             set patch [expr {[clearance [$net getName] $name [expr {$x - $extra}] $y 1] >= [clearance [$net getName] $name [expr {$x + $extra}] $y 1] ? $left : $right}]
             lappend boxes $patch
         }
+        foreach box [via_boxes $name M2] {
+            lassign $box x1 y1 x2 y2
+            puts $pads "pad [$net getName] $name $x $y [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]"
+        }
+        if {[dict exists $pad_patches "$x $y"]} {
+            foreach box [dict get $pad_patches "$x $y"] {
+                lappend boxes $box
+                lappend patch {*}$box
+            }
+        }
         puts $kept [string trim "[$net getName] $name $x $y $patch"]
         set term [odb::dbBTerm_create $net pin_via_$count]
         $term setSigType SIGNAL
@@ -376,6 +449,7 @@ foreach iterm $pins {
     }
 }
 close $kept
+close $pads
 puts "pin vias: $count"
 
 # Routing blockages of earlier rounds, one per line as layer x1 y1 x2 y2 (database units), around the
