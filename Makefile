@@ -55,7 +55,7 @@ A1_CHECKS := a1-spare-check a1-spare-check-fails a1-views
 SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff: final
 	@failed=""; mkdir -p build/signoff; \
-	{ $(MAKE) --no-print-directory a1-netlist a1-layout > build/signoff/a1_build.log 2>&1; \
+	{ $(MAKE) --no-print-directory a1-rtl a1-netlist a1-layout > build/signoff/a1_build.log 2>&1; \
 		echo $$? > build/signoff/a1_build.rc; } & \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \

@@ -146,7 +146,8 @@ def segments(name, points, half):
 def held(def_path, names, lef, out, stubs_out, segments_out=None):
     """The wires of every routed net not in names, as rectangles and vias, and the V1 vias of the others.
     With segments_out, also the M2 segments of the nets in names that end at or pass over one of their
-    V1 vias on a pin, as 'segment NET X Y X1 Y1 X2 Y2' (the via's point and the segment's rectangle)."""
+    V1 vias on a pin, and their M2 patches placed at such a via, as 'segment NET X Y X1 Y1 X2 Y2' (the
+    via's point and the rectangle)."""
     units = def_units(def_path)
     widths = routing_widths(lef, units)
     rules = nondefault_widths(def_path)
@@ -173,6 +174,16 @@ def held(def_path, names, lef, out, stubs_out, segments_out=None):
                         for x, y in points:
                             if min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2):
                                 segments_stream.write(f"segment {name} {x} {y} {' '.join(map(str, box))}\n")
+                    # the router's M2 patches at the via (run R32: a pad widened by 9 nm to line up with a
+                    # neighbour's edge)
+                    current = None
+                    for item in items:
+                        if item[0] == "point":
+                            current = (item[1], item[2])
+                        elif item[0] == "rect" and current in points:
+                            _, dx1, dy1, dx2, dy2 = item
+                            x, y = current
+                            segments_stream.write(f"segment {name} {x} {y} {x + dx1} {y + dy1} {x + dx2} {y + dy2}\n")
                 continue
             rule, found = paths(tokens)
             if not found:
