@@ -61,8 +61,26 @@ while {[gets $stream line] >= 0} {
         dict set steps $name [list [list rule -]]
     }
     dict lappend steps $name [list path M1 rule] [list point $x $y] [list via $via]
-    foreach {x1 y1 x2 y2} $patch {
-        dict lappend steps $name [list rect $x1 $y1 $x2 $y2]
+    # patches on the via's M2 pad: rectangles (r, relative to the via) and wires from the via (w, to a point)
+    set wires {}
+    while {[llength $patch]} {
+        set patch [lassign $patch kind]
+        switch $kind {
+            r {
+                set patch [lassign $patch x1 y1 x2 y2]
+                dict lappend steps $name [list rect $x1 $y1 $x2 $y2]
+            }
+            w {
+                set patch [lassign $patch end_x end_y]
+                lappend wires [list path M2 rule] [list point $x $y] [list point $end_x $end_y]
+            }
+            default {
+                error "unread patch of net $name in $work/kept.txt: $kind"
+            }
+        }
+    }
+    foreach step $wires {
+        dict lappend steps $name $step
     }
 }
 close $stream

@@ -422,17 +422,38 @@ foreach iterm $pins {
             set extra [expr {max(0, 37 - ($x2 - $x1))}]
             set left [list [expr {$x1 - $extra}] $y1 $x1 $y2]
             set right [list $x2 $y1 [expr {$x2 + $extra}] $y2]
-            set patch [expr {[clearance [$net getName] $name [expr {$x - $extra}] $y 1] >= [clearance [$net getName] $name [expr {$x + $extra}] $y 1] ? $left : $right}]
-            lappend boxes $patch
+            set box [expr {[clearance [$net getName] $name [expr {$x - $extra}] $y 1] >= [clearance [$net getName] $name [expr {$x + $extra}] $y 1] ? $left : $right}]
+            lappend boxes $box
+            lappend patch r {*}$box
         }
         foreach box [via_boxes $name M2] {
             lassign $box x1 y1 x2 y2
             puts $pads "pad [$net getName] $name $x $y [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]"
         }
+        # A segment centred on the via goes back as wire from the via to its ends, so that extraction
+        # joins it to the net (run R33: as a rectangle it left the net open between route and via); any
+        # other patch is a rectangle.
         if {[dict exists $pad_patches "$x $y"]} {
             foreach box [dict get $pad_patches "$x $y"] {
                 lappend boxes $box
-                lappend patch {*}$box
+                lassign $box x1 y1 x2 y2
+                if {$x2 - $x1 > $y2 - $y1 && $y1 + $y2 == 0 && $x1 <= 0 && $x2 >= 0} {
+                    set half [expr {($y2 - $y1) / 2}]
+                    foreach end [list [expr {$x1 + $half}] [expr {$x2 - $half}]] {
+                        if {$end != 0} {
+                            lappend patch w [expr {$x + $end}] $y
+                        }
+                    }
+                } elseif {$y2 - $y1 > $x2 - $x1 && $x1 + $x2 == 0 && $y1 <= 0 && $y2 >= 0} {
+                    set half [expr {($x2 - $x1) / 2}]
+                    foreach end [list [expr {$y1 + $half}] [expr {$y2 - $half}]] {
+                        if {$end != 0} {
+                            lappend patch w $x [expr {$y + $end}]
+                        }
+                    }
+                } else {
+                    lappend patch r {*}$box
+                }
             }
         }
         puts $kept [string trim "[$net getName] $name $x $y $patch"]
