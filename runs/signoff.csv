@@ -30,4 +30,4 @@ lce_a1,power_mw,94.5614
 lce_a1,setup_slack_ns,0.011614
 lce_a1,synth_cells,63914
 lce_a1,timed_endpoints,70678
-lce_a1,wire_length_um,716438
+lce_a1,wire_length_um,716436
