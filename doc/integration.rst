@@ -3,7 +3,7 @@ Enkhuizen-LCE integration notes
 
 Enkhuizen-LCE (block ``lce``) is the replicated-log append and commit engine of one 400G port of the storage RDMA NIC. It is delivered as one flat hard block in the ASAP7 PDK, with 16 fakeram macros, an L-shaped outline and a notch in its north-east corner that the transport engine's retransmission buffer fills. This manual gives what the NIC top needs to place, connect, time and feed the block. Ports and registers are defined in *Enkhuizen-LCE interface*, and the floorplan and power grid are derived in *Enkhuizen-LCE design specification*, sections "Floorplan" and "Layers and power grid".
 
-Figures name the run that produced them. R14 is the latest whole sign-off run, on the routed database of commit 9449df1 (the flow with the grid repair stage). The block is not signed off yet, and its open items are listed in the project's README.
+Figures name the run that produced them. Most of those below come from R14, a whole sign-off run on the routed database of commit 9449df1 (the flow with the grid repair stage), with the outline, pins and grid that the released database keeps; the tables here were not measured again on the released database. The released figures of both levels are in the project's README, from the runs R32 to R34, and where a figure here differs from the README's, the README's is that of the released block. The README also says which level is signed off and lists what is open.
 
 Outline and abutment
 --------------------

@@ -968,7 +968,7 @@ The overrun flag starts from ``reject_end_of_log``, the registered end-of-log re
 A1 layout
 ~~~~~~~~~
 
-The A1 layout starts from the routed A0 database. The spares are connected by the plan above, only the nets whose pins changed are routed again, and the database, DEF and GDS are written as the A0 final stage writes them. The route runs in a session of its own, read from the DEF, in which every other net is a special net with its wiring as fixed shapes, so no A0 wire moves. The V1 vias of A0 on the pins of the changed nets stay, each with the net that its pin now belongs to, because their pads are part of M1. A pin without one gets a new V1 via whose M1 pad lies within the pin, and the router joins the vias from M2 and adds no V1 of its own. A pin with an M2 shape of its own is reached on M2. That router does not check the corner-to-corner rule of M2 and M3 against the held wiring, so each round is checked by the router's own check in the full database within 5 µm of each routed net's pins. A changed net in a marker is routed again in the next round, from the last round's result, with a routing blockage over the marker (widened by 40 nm); after six rounds the stage keeps the round with the fewest markers, and those markers are left to the sign-off. The spare check holds each change to fewer than 30 spare cells, finds no cell added, moved or resized, and compares the A0 and A1 GDS on every layer through M1.
+The A1 layout starts from the routed A0 database. The spares are connected by the plan above, only the nets whose pins changed are routed again, and the database, DEF and GDS are written as the A0 final stage writes them. The route runs in a session of its own, read from the DEF, in which every other net is a special net with its wiring as fixed shapes, so no A0 wire moves. The V1 vias of A0 on the pins of the changed nets stay, each with the net that its pin now belongs to, because their pads are part of M1. A pin without one gets a new V1 via whose M1 pad lies within the pin, and the router joins the vias from M2 and adds no V1 of its own. A pin with an M2 shape of its own is reached on M2. That router does not check the corner-to-corner rule of M2 and M3 against the held wiring, so each round is checked by the router's own check in the full database within 5 µm of each routed net's pins. A changed net in a marker is routed again in the next round, from the last round's result, with a routing blockage over the marker (widened by 40 nm). Where an M2 corner-spacing marker meets the pad of a kept A0 via, the pad gets back in the next round the M2 that A0's wire had over it (the wire's segments through the via, as wire, and the router's patches at the via), unless that M2 would touch another net; in A0 that M2 had lined the pad up with its neighbours (run R33). After six rounds the stage keeps the round with the fewest markers, and those markers are left to the sign-off. The spare check holds each change to fewer than 30 spare cells, finds no cell added, moved or resized, and compares the A0 and A1 GDS on every layer through M1.
 
 Verification
 ------------

@@ -32,6 +32,9 @@ R27       A0 record, A1 respin        +11.6       0          +5.3       0       
 R28       A0 release verdict          +11.6       0          +5.3       0          0          10,211         r26_a1_respin
 R29       A1 respin (stopped)         not run     not run    not run    0          7 (A1)     10,211         r26_a1_respin
 R30       A1 respin, both releases    +11.6       0          +5.3       0          2 (0)      10,211         r26_a1_respin
+R32       A0 from an empty build      +11.6       0          +5.3       0          0          10,211         r32_clean_build
+R33       A1 patches, A0 release      +11.6       0          +5.3       0          0 (0)      10,211         r32_clean_build
+R34       A1 respin, A1 release       +11.6       0          +5.3       0          0 (0)      10,211         r32_clean_build
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped. From R26 on, the DRC column of an A1 run gives the routing check's markers and, in brackets, the deck's in its windows.
