@@ -48,7 +48,7 @@ A0 figures are from R32's recording run (commit 9f3c17b, from an empty `build/`)
 
 ## Release 1.0
 
-The release commit is RELEASE_COMMIT; its build inputs are those of c3e8b0b. The release verdict of each level is a run of its own, after the recording runs: **SIGNOFF PASS lce** for A0 (R33) and **SIGNOFF PASS lce_a1** for A1 (R34, 30 checks passed), with `signoff/pending` empty. A0 was built from an empty `build/` in R32 and recorded there; A1 was built and recorded in R34 on that A0 database, after two fixes to the respin's route that left A0's database byte-identical. These are the commands of `make signoff` and `make release`, run stage by stage in one checkout (runs/r32_clean_build.rst), not one uninterrupted `make signoff` of the release commit. The views of both levels are built by `make signoff` (`make views`, `make a1-views`; A1's from R34's layout) and are not committed.
+The release commit is 6f02461; its build inputs are those of c3e8b0b, and its record (`runs/signoff.csv`) that of 2d76e58. The release verdict of each level is a run of its own, after the recording runs: **SIGNOFF PASS lce** for A0 (R33) and **SIGNOFF PASS lce_a1** for A1 (R34, 30 checks passed), with `signoff/pending` empty. A0 was built from an empty `build/` in R32 and recorded there; A1 was built and recorded in R34 on that A0 database, after two fixes to the respin's route that left A0's database byte-identical. These are the commands of `make signoff` and `make release`, run stage by stage in one checkout (runs/r32_clean_build.rst), not one uninterrupted `make signoff` of the release commit. The views of both levels are built by `make signoff` (`make views`, `make a1-views`; A1's from R34's layout) and are not committed.
 
 ## Using the repository
 
