@@ -41,7 +41,7 @@ Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 
 
 R05 is the continuous-integration flow (``make ci``, eight threads, 959 s in all) run from a fresh clone of commit 92ff0ca, the first with the macro pins on the M4 tracks. It passed the function checks, ``signoff --early`` and ``make flow-check``, and its trial global route had no overflow (21.4% usage, 895,622 µm of wire). It has no record of its own because it decided nothing new.
 
-``signoff.csv`` holds the figures of R23's whole run, written by ``signoff run signoff/lce.toml --record``.
+``signoff.csv`` holds the figures of R32's recording run for ``lce`` (equal to R25's) and of R34's for ``lce_a1``, each written by ``signoff run ... --record``.
 
 R09 is ``make ci`` from a fresh clone of commit 0a6fa38 with an empty HOME, the first with the round-robin scan and coverage in CI (1,332 s on eight threads beside a routing run). The function checks ended in ``SIGNOFF PARTIAL`` with bench, coverage and mutants open on ``test=latency``, and placement, ``signoff --early``, ``make flow-check`` and ``make flow-check-fails`` passed.
 
