@@ -60,3 +60,5 @@ R19's own checks stopped after ``make layout-check-fails``: the next one, ``make
 R24 is ``make ci`` from a fresh clone of commit 106f1a3 with an empty HOME (931 s on seven cores beside the placement, clock tree and global route of this session's A0 rebuild). The A0 function checks passed in full (lock not applicable in a clone), as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with design, bench and coverage passed).
 
 R31 is ``make ci`` from a fresh clone of commit b456bac with an empty HOME (900 s on seven cores beside the respin route of R29). The A0 function checks passed in full (lock not applicable in a clone), as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with design, bench and coverage passed). The commits after it change only the respin's route scripts, records and documents, which ``make ci`` does not run.
+
+R35 is ``.ci/run`` (``make ci``) from a fresh clone of commit 477a0f7 with an empty HOME (950 s on seven cores, alone on the machine). The A0 function checks passed in full (lock not applicable in a clone), as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with design, bench and coverage passed).
