@@ -3,12 +3,12 @@ Enkhuizen-LCE integration notes
 
 Enkhuizen-LCE (block ``lce``) is the replicated-log append and commit engine of one 400G port of the storage RDMA NIC. It is delivered as one flat hard block in the ASAP7 PDK, with 16 fakeram macros, an L-shaped outline and a notch in its north-east corner that the transport engine's retransmission buffer fills. This manual gives what the NIC top needs to place, connect, time and feed the block. Ports and registers are defined in *Enkhuizen-LCE interface*, and the floorplan and power grid are derived in *Enkhuizen-LCE design specification*, sections "Floorplan" and "Layers and power grid".
 
-Figures name the run that produced them. Most of those below come from R14, a whole sign-off run on the routed database of commit 9449df1 (the flow with the grid repair stage), with the outline, pins and grid that the released database keeps; the tables here were not measured again on the released database. The released figures of both levels are in the project's README, from the runs R32 to R34, and where a figure here differs from the README's, the README's is that of the released block. The README also says which level is signed off and lists what is open.
+Figures name the run that produced them. Those below are of the released A0 database, built by R36 (``make signoff`` of the release commit from an empty ``build/``): the pin table and the clock latencies over every clock pin from ``make integration-figures`` on that database, with the parasitics of its sign-off run, and the port-register clock figures and the static drop from that sign-off run itself. The A1 respin keeps A0's outline, pins, clock tree and grid; where its figures differ, the A1 figure is given beside A0's, from ``make a1-integration-figures`` and A1's sign-off run in R36. The comparison of the sign-off's and the flow's drop analyses in the section "Supply" was run on the database of R14, an earlier build with the same outline, grid and feed points, and says so where it is used. The README lists which level is signed off and what is open.
 
 Outline and abutment
 --------------------
 
-The outline is an L in a bounding box of 220 µm by 236 µm (run R14). Coordinates are in µm from the block's origin, with the block placed unrotated.
+The outline is an L in a bounding box of 220 µm by 236 µm (``make layout-check``, run R36). Coordinates are in µm from the block's origin, with the block placed unrotated.
 
 .. list-table::
    :header-rows: 1
@@ -36,12 +36,12 @@ The outline is an L in a bounding box of 220 µm by 236 µm (run R14). Coordinat
      - 0, 236
      - north-west
 
-The notch is the rectangle from (146.664, 141.480) to (220, 236), 73.336 µm by 94.520 µm. The transport engine's retransmission buffer is placed in it and abuts the block along the notch's west side (x = 146.664) and south side (y = 141.480). The block has no cell, signal wire, via or supply shape in the notch, which ``make layout-check`` confirmed on the database of run R13. The grid repair stage of R14 only removes via stacks outside the notch. The rows and the power grid stop 1.08 µm inside every edge of the outline, the notch's edges included.
+The notch is the rectangle from (146.664, 141.480) to (220, 236), 73.336 µm by 94.520 µm. The transport engine's retransmission buffer is placed in it and abuts the block along the notch's west side (x = 146.664) and south side (y = 141.480). The block has no cell, signal wire, via or supply shape in the notch, and no global-route guide more than one routing cell into it, which ``make layout-check`` confirms on the released database (run R36). The rows and the power grid stop 1.08 µm inside every edge of the outline, the notch's edges included.
 
 Pins
 ----
 
-Each signal pin lies on the edge that its interface faces. It is 0.4 µm deep, with its centre 0.2 µm inside the outline, and 24 nm wide, the minimum width of M4 and M5. The table is read from the R14 database.
+Each signal pin lies on the edge that its interface faces. It is 0.4 µm deep, with its centre 0.2 µm inside the outline, and 24 nm wide, the minimum width of M4 and M5. The table is read from the released database of run R36 by ``flow/pin_table.tcl`` (``make integration-figures``), and A1 has the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ The supplies are block pins on M9 only. VDD has 54 straps and VSS 55, each 0.416
 Clocks
 ------
 
-Both clocks enter on the south edge on M5, ``clk`` at (109.000, 0.200) and ``mgmt_clk`` at (2.713, 0.200). The insertion delay below is the mean clock arrival at the port registers, counted from the clock pin, and the skew is the spread of arrivals over those registers. Both come from the clock check of run R14, on its extracted parasitics.
+Both clocks enter on the south edge on M5, ``clk`` at (109.000, 0.200) and ``mgmt_clk`` at (2.713, 0.200). The insertion delay below is the mean clock arrival at the port registers of the func mode, counted from the clock pin, and the skew is the spread of arrivals over those registers. Both come from the clock check of the A0 sign-off run in R36, on its extracted parasitics; A1's clock check in R36 gives figures within 0.3 ps of these (``clk`` at SS: mean 377.1 ps, skew 27.6 ps), since the respin keeps the clock tree and only the rerouted nets beside it change its load.
 
 .. list-table::
    :header-rows: 1
@@ -132,36 +132,36 @@ Both clocks enter on the south edge on M5, ``clk`` at (109.000, 0.200) and ``mgm
      - skew limit (ps)
    * - ``clk``
      - SS
-     - 379.0
-     - 38.0
+     - 376.8
+     - 27.9
      - 58.8
    * - ``clk``
      - TT
-     - 279.7
-     - 34.5
+     - 277.9
+     - 24.8
      - 58.8
    * - ``clk``
      - FF
-     - 225.9
-     - 32.6
+     - 224.3
+     - 23.6
      - 58.8
    * - ``mgmt_clk``
      - SS
-     - 116.5
-     - 6.2
+     - 116.1
+     - 6.1
      - 500
    * - ``mgmt_clk``
      - TT
-     - 85.3
-     - 5.9
+     - 85.1
+     - 5.8
      - 500
    * - ``mgmt_clk``
      - FF
-     - 68.3
-     - 6.1
+     - 68.1
+     - 6.0
      - 500
 
-Over every clock pin, registers and macros alike, the latency spans a wider range. An STA session on the R14 database with R14's extracted parasitics and the func mode's derates (0.95 early, 1.05 late) gives the figures below. The latest ``clk`` arrivals are at the macro clock pins, which are driven from leaves of the register tree and timed as ordinary paths (*Enkhuizen-LCE design specification*, section "Clocking"). The worst clock-pin slew at TT is 32.7 ps against 60 ps (run R14).
+Over every clock pin, registers and macros alike, the latency spans a wider range. ``make integration-figures`` times the released database one corner a session, with the parasitics of its sign-off run and the func mode's constraints and derates (0.95 early, 1.05 late), and gives the earliest early arrival and the latest late arrival below (run R36; A1 in brackets where it differs). The latest ``clk`` arrivals are at the macro clock pins, which are driven from leaves of the register tree and timed as ordinary paths (*Enkhuizen-LCE design specification*, section "Clocking"). The worst clock-pin slew at TT is 33.4 ps against 60 ps (sign-off, run R36).
 
 .. list-table::
    :header-rows: 1
@@ -169,32 +169,32 @@ Over every clock pin, registers and macros alike, the latency spans a wider rang
 
    * - clock
      - corner
-     - latency, min to max (ps)
-     - skew (ps)
+     - latency, earliest to latest (ps)
+     - spread (ps)
    * - ``clk``
      - SS
-     - 320.3 to 504.7
-     - 184.4
+     - 323.1 to 500.8 (A1 501.4)
+     - 177.8 (A1 178.4)
    * - ``clk``
      - TT
-     - 232.6 to 375.2
-     - 142.6
+     - 232.0 to 372.5 (A1 373.0)
+     - 140.6 (A1 141.0)
    * - ``clk``
      - FF
-     - 183.1 to 304.9
-     - 121.8
+     - 182.5 to 302.8 (A1 303.2)
+     - 120.3 (A1 120.6)
    * - ``mgmt_clk``
      - SS
-     - 101.8 to 132.3
-     - 30.5
+     - 101.5 to 131.6
+     - 30.1
    * - ``mgmt_clk``
      - TT
-     - 73.6 to 98.5
-     - 25.0
+     - 73.4 to 98.1
+     - 24.7
    * - ``mgmt_clk``
      - FF
-     - 57.7 to 80.2
-     - 22.4
+     - 57.7 to 79.9
+     - 22.2
 
 Port budgets
 ------------
@@ -230,7 +230,7 @@ Every outside delay is counted from the block's mean clock arrival at its port r
      - ``clk``, ``mgmt_clk``
      - 100
 
-In capture and shift both clocks run at 10 ns and every port is held to 4 ns. Setup is signed off at SS with 35 ps of uncertainty and hold at SS and FF with 8 ps. The port register skew of ``clk`` is held to 5% of the period (58.8 ps), and R14 meets it with 38.0 ps at SS.
+In capture and shift both clocks run at 10 ns and every port is held to 4 ns. Setup is signed off at SS with 35 ps of uncertainty and hold at SS and FF with 8 ps. The port register skew of ``clk`` is held to 5% of the period (58.8 ps) in func, and R36 meets it with 27.9 ps at SS; in capture and shift, where the limit is 500 ps, it reads 28.7 ps.
 
 Resets
 ------
@@ -257,7 +257,7 @@ A management reset alone leaves the core running on its configuration. The regis
 Supply
 ------
 
-The block's grid is fed at its M9 straps, and the IR result of run R14 holds only if the package and top bring the supply in as follows. This is a requirement on the package and on the top.
+The block's grid is fed at its M9 straps, and the IR result of the released database (run R36) holds only if the package and top bring the supply in as follows. This is a requirement on the package and on the top.
 
 - Each rail has bumps on a 50 µm grid. VDD bumps are centred at (25 + 50i, 25 + 50j) µm and VSS bumps at (50 + 50i, 50 + 50j) µm, in block coordinates.
 - Each bump has a 16 µm pad that lands on the M9 straps of its own net beneath it, which are the four straps within 8 µm of its centre, or two where the pad overhangs the notch.
@@ -282,12 +282,12 @@ The sign-off analysis feeds each strap under a pad at three points, at the bump'
 Static drop
 ~~~~~~~~~~~
 
-The block's share of the static drop is 3% of each rail, 21 mV at 0.7 V. At the workload's power of 94.5 mW at TT, run R14 gives 13.5 mV (1.93%) on VDD and 20.3 mV (2.91%) on VSS, so the two rails together use 33.8 mV between the supplies of the worst cells. VSS keeps only 0.7 mV of its share, so the sign-off result does not survive a missing VSS bump or a series resistance in any VSS bump. The power includes 32 mW of estimates for the macros, 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, added to their Liberty power.
+The block's share of the static drop is 3% of each rail, 21 mV at 0.7 V. At the workload's power of 94.6 mW at TT, the sign-off run of R36 gives 13.6 mV (1.94%) on VDD, worst at ``clkload34`` at (51.408, 215.190), and 20.4 mV (2.91%) on VSS, worst at ``clkbuf_6_20_0_clk_regs`` at (122.472, 23.220), so the two rails together use 34.0 mV between the supplies of the worst cells. A1's sign-off run gives the same figures at the same places. VSS keeps only 0.6 mV of its share, so the sign-off result does not survive a missing VSS bump or a series resistance in any VSS bump. The power includes 32 mW of estimates for the macros, 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, added to their Liberty power.
 
 Sign-off and the flow's own analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final stage of the flow also runs the OpenROAD IR analysis, and on the R14 database it reads 24.40% on VDD and 20.69% on VSS against the sign-off's 1.93% and 2.91%. The two analyses use the same solver on the same grid and differ in their settings.
+The final stage of the flow also runs the OpenROAD IR analysis. On the released database it reads 126 mV (16.34%) on VDD and 107 mV (13.88%) on VSS of 0.77 V (R36, the final stage's log), against the sign-off's 1.94% and 2.91%. On the database of R14, before the final stage named the corner of its supply setting, it read 24.40% and 20.69% of 0.63 V. The two analyses use the same solver on the same grid and differ in their settings, compared below on the database of R14, whose sign-off drop was within 0.1 mV of R36's on each rail at the same places.
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +301,10 @@ The final stage of the flow also runs the OpenROAD IR analysis, and on the R14 d
      - none given, so every block pin is a source, which is every M9 strap over its whole length
    * - corner and supply
      - TT, 0.7 V
-     - BC (the FF libraries), 0.63 V in effect
+     - BC (the FF libraries), 0.77 V (0.63 V in effect in R14)
    * - power
      - 94.5 mW, from the workload's simulated activity and the macro estimates
-     - 224 mW, from the tool's default activity at FF, with 142 mW in combinational cells
+     - 224 mW in R14 (142 mW in combinational cells) and 225 mW in R36, from the tool's default activity at FF
    * - via resistance (Ω per cut)
      - V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3
      - the same, from the kit's RC settings
@@ -314,11 +314,11 @@ The final stage of the flow also runs the OpenROAD IR analysis, and on the R14 d
 
 Three of these settings explain the gap.
 
-- The flow sets 0.77 V without naming a corner. In the installed OpenROAD such a setting binds to the default corner, the first defined (WC), rather than to every corner, so the analysis at BC falls back to the nominal voltage of the first Liberty library read, the SS library's 0.63 V, and prints it as the supply. Current is taken as power over 0.63 V, and the percentage is taken of 0.63 V.
+- In R14 the flow set 0.77 V without naming a corner. In the installed OpenROAD such a setting binds to the default corner, the first defined (WC), rather than to every corner, so the analysis at BC fell back to the nominal voltage of the first Liberty library read, the SS library's 0.63 V, and printed it as the supply. Current was taken as power over 0.63 V, and the percentage of 0.63 V. The final stage now sets the supply for the BC corner (``flow/final.tcl``), and R36's figures are of 0.77 V.
 - Without an activity file the flow's power is vectorless at FF. The default input activity, propagated through deep XOR trees, gives rates that the workload never reaches. The 1,716 instances within 5 µm of the flow's worst point, mostly XNOR2 and XOR2 cells beside the payload-in pins, draw 17.4 mW in the flow's analysis and 0.055 mW in the workload. That patch sinks far more current than the single-cut rail stacks around it can carry at low drop, and it sets the flow's worst drop on both rails.
 - The flow's sources are more generous than bumps, not less. With no source file the analysis feeds the net at its block pins, and the power grid makes every M9 strap a pin. The generated bump pattern (140 µm pitch, 70 µm bumps, every third one) is used only for a net without pins. The flow's source model therefore hides part of the drop rather than adding to it.
 
-The via resistances are the same in both analyses, and the M8 and M9 values differ by less than 20%. A variant with the sign-off's via resistances would change nothing and was not run. The controlled variants below were run on the R14 database. Variants A and B use the flow's settings, and C and D use the sign-off's corner, supply, power and layer resistances, with the power taken per instance from the sign-off's power check of R14. Percentages are of the supply in effect, 0.63 V in A and B and 0.7 V in C and D.
+The via resistances are the same in both analyses, and the M8 and M9 values differ by less than 20%. A variant with the sign-off's via resistances would change nothing and was not run. The controlled variants below were run on the R14 database. Variants A and B use the flow's settings, and C and D use the sign-off's corner, supply, power and layer resistances, with the power taken per instance from the sign-off's power check of R14. Percentages are of the supply in effect, 0.63 V in A and B and 0.7 V in C and D. The variants were not run again on the released database.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ The via resistances are the same in both analyses, and the M8 and M9 values diff
      - 20.3 mV, 2.91%
      - (122.472, 23.220)
      - 94.5 mW
-   * - flow PSM on the R14 database, variant A: settings of the final stage
+   * - flow PSM on the R14 database, variant A: settings of R14's final stage
      - 154 mV, 24.40%
      - (14.283, 193.590)
      - 130 mV, 20.69%
@@ -366,7 +366,7 @@ Variant C reproduces the sign-off to the tenth of a millivolt at the same places
 SRAM timing models
 ------------------
 
-The 16 macros are fakeram models from the kit. Each has one Liberty view, typical at 0.7 V and 25 C, and the same file is read at SS, TT and FF in sign-off and in the flow. The constraints of every mode derate the macros' cell delays by 10% (0.90 early, 1.10 late) to cover the missing corners, twice the 5% applied to the standard cells. The figures of every path that starts or ends at a macro are therefore estimates, among them R14's worst hold slack of -5.4 ps at FF on a macro write input.
+The 16 macros are fakeram models from the kit. Each has one Liberty view, typical at 0.7 V and 25 C, and the same file is read at SS, TT and FF in sign-off and in the flow. The constraints of every mode derate the macros' cell delays by 10% (0.90 early, 1.10 late) to cover the missing corners, twice the 5% applied to the standard cells. The figures of every path that starts or ends at a macro are therefore estimates, among them the released block's worst setup slack, +11.6 ps at SS on a write-data input of ``u_commit.u_bitmap1.u_macro`` (R36).
 
 .. list-table::
    :header-rows: 1

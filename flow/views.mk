@@ -69,3 +69,25 @@ views-check-fails:
 # views of the A1 database, with the same scripts and checks
 a1-views:
 	$(MAKE) --no-print-directory views VIEW_DB=build/a1/flow/6_final.odb VIEW_NAME=lce_a1
+
+# figures of the integration notes, measured on a level's database with the parasitics of its last
+# sign-off run: the pin table, and the clock latency over every clock pin at each corner
+INTEGRATION_DIR := build/integration/$(VIEW_NAME)
+INTEGRATION_SPEF := build/signoff/$(VIEW_NAME)/parasitics
+.PHONY: integration-figures
+integration-figures:
+	@test -f $(VIEW_DB) || { echo "$(VIEW_DB) does not exist"; exit 1; }
+	rm -rf $(INTEGRATION_DIR); mkdir -p $(INTEGRATION_DIR)
+	set -o pipefail; LCE_INPUT=$(VIEW_DB) taskset -c $(VIEW_CPUS) openroad -no_init -no_splash -exit flow/pin_table.tcl \
+		2>&1 | tee $(INTEGRATION_DIR)/pins.txt
+	@for process in SS TT FF; do \
+		test -f $(INTEGRATION_SPEF)/$$process.spef || { echo "$(INTEGRATION_SPEF)/$$process.spef does not exist"; exit 1; }; \
+		LCE_INPUT=$(VIEW_DB) LCE_PROCESS=$$process LCE_SPEF=$(INTEGRATION_SPEF)/$$process.spef \
+			taskset -c $(VIEW_CPUS) openroad -threads $(VIEW_THREADS) -no_init -no_splash -exit flow/clock_spans.tcl \
+			> $(INTEGRATION_DIR)/clocks_$$process.log 2>&1 || { tail -20 $(INTEGRATION_DIR)/clocks_$$process.log; exit 1; }; \
+		grep -A3 '^corner' $(INTEGRATION_DIR)/clocks_$$process.log | tee $(INTEGRATION_DIR)/clocks_$$process.txt; \
+	done
+
+.PHONY: a1-integration-figures
+a1-integration-figures:
+	$(MAKE) --no-print-directory integration-figures VIEW_DB=build/a1/flow/6_final.odb VIEW_NAME=lce_a1
