@@ -35,13 +35,16 @@ R30       A1 respin, both releases    +11.6       0          +5.3       0       
 R32       A0 from an empty build      +11.6       0          +5.3       0          0          10,211         r32_clean_build
 R33       A1 patches, A0 release      +11.6       0          +5.3       0          0 (0)      10,211         r32_clean_build
 R34       A1 respin, A1 release       +11.6       0          +5.3       0          0 (0)      10,211         r32_clean_build
+R36       release run, A0 and A1      +11.6       0          +5.3       0          0 (0)      10,211         r36_release
+R37       DRC draws of A0             not run     not run    not run    not run    0          not measured   r36_release
+R38       detailed placement (CI)     +46.9       0          +17.9      0 (trial)  not run    not measured   below
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped. From R26 on, the DRC column of an A1 run gives the routing check's markers and, in brackets, the deck's in its windows.
 
 R05 is the continuous-integration flow (``make ci``, eight threads, 959 s in all) run from a fresh clone of commit 92ff0ca, the first with the macro pins on the M4 tracks. It passed the function checks, ``signoff --early`` and ``make flow-check``, and its trial global route had no overflow (21.4% usage, 895,622 µm of wire). It has no record of its own because it decided nothing new.
 
-``signoff.csv`` holds the figures of R32's recording run for ``lce`` (equal to R25's) and of R34's for ``lce_a1``, each written by ``signoff run ... --record``.
+``signoff.csv`` holds the figures of R32's recording run for ``lce`` (equal to R25's) and of R34's for ``lce_a1``, each written by ``signoff run ... --record``. R36's recording runs, from an empty build of the release commit, wrote the same figures and left the file unchanged.
 
 R09 is ``make ci`` from a fresh clone of commit 0a6fa38 with an empty HOME, the first with the round-robin scan and coverage in CI (1,332 s on eight threads beside a routing run). The function checks ended in ``SIGNOFF PARTIAL`` with bench, coverage and mutants open on ``test=latency``, and placement, ``signoff --early``, ``make flow-check`` and ``make flow-check-fails`` passed.
 
@@ -62,3 +65,5 @@ R24 is ``make ci`` from a fresh clone of commit 106f1a3 with an empty HOME (931 
 R31 is ``make ci`` from a fresh clone of commit b456bac with an empty HOME (900 s on seven cores beside the respin route of R29). The A0 function checks passed in full (lock not applicable in a clone), as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with design, bench and coverage passed). The commits after it change only the respin's route scripts, records and documents, which ``make ci`` does not run.
 
 R35 is ``.ci/run`` (``make ci``) from a fresh clone of commit 477a0f7 with an empty HOME (950 s on seven cores, alone on the machine). The A0 function checks passed in full (lock not applicable in a clone), as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with design, bench and coverage passed).
+
+R38 is ``.ci/run`` (``make ci``) from a fresh clone of commit 894c4c5 with an empty HOME (752 s on seven cores, beside four DRC draws of R37). The A0 function checks passed in full, the lock among them, as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with lock, design, bench and coverage passed). Placed slack at SS with ideal clocks was +46.9 ps for setup and +17.9 ps for hold, and the trial global route had no overflow (17.5% usage, 797,713 µm of wire). The commits after 894c4c5 change records and documents only.

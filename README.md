@@ -2,11 +2,9 @@
 
 Enkhuizen-LCE is the replicated-log append and commit engine of one 400G port of a storage RDMA NIC. For each append it reserves log space at replica 0 with a remote fetch-and-add, stages the payload with a CRC-32C trailer, writes the record to each of the log's one to three replicas, and writes a commit marker to each replica once all of them have acknowledged the record and every record before it. It serves 64 logs over three replica connections. The block is one flat level (`lce`) in the ASAP7 PDK at 850 MHz, with 16 SRAM macros in an L-shaped outline of 220 by 236 µm. A0 is the first tape-out. A1 is a metal-only respin of the routed A0 database in spare cells, described by an RTL and bench patch in `eco/a1`.
 
-![routed layout of A0, run R25](runs/r23_routed.png)
+![routed layout of A0: the picture of R23, which R36's released database draws byte for byte](runs/r23_routed.png)
 
-A0 is signed off by the command. R32 built it from an empty `build/` with `make final` and `make signoff` (commit 9f3c17b); its recording run ended in SIGNOFF PASS lce with R25's figures, and its release run (`signoff run signoff/lce.toml --release`, as `make release` runs it) in R33 (commit 6b5b058, the same database) ended in **SIGNOFF PASS lce** with 29 checks passed: setup and hold in every mode at SS, TT and FF, slew, DRC, LVS, routing, IR, equivalence, gate-level simulation, the bench, coverage, mutants and the record. The project's own checks passed on that database in R32 (see "Checks of the project's own").
-
-A1 is signed off by the command. Its layout of R34 (commit c3e8b0b: the routed A0 database rewired in 22 spare cells, with only the 51 changed nets routed again) ended its recording run in SIGNOFF PASS lce_a1 with 29 checks passed, and its release run (`signoff run signoff/lce_a1.toml --release`) in **SIGNOFF PASS lce_a1** with 30 checks passed, the record among them. Both levels are signed off, and with them the design. The two M2 corner spacings that R30 left at kept A0 pin vias are closed: such a pad now gets back the M2 that A0's wire had over it (runs/r32_clean_build.rst). `signoff/pending` is empty. The sign-off is the machine's `signoff` command; only its SIGNOFF PASS signs a level off.
+Both levels are signed off by the command. R36 is one uninterrupted `make signoff` and then `make release`, in a fresh clone of the release commit 4c4b98e with an empty `build/` and eight pinned threads. It rebuilt A0 and the A1 respin to GDS, ran `signoff run --record` on each, ran every check of the project's own and built the views of both levels, and the release runs ended in **SIGNOFF PASS lce** (29 passed) and **SIGNOFF PASS lce_a1** (30 passed), the record among them: setup and hold in every mode at SS, TT and FF, slew, DRC, LVS, routing, IR, equivalence, gate-level simulation, the bench, coverage and mutants, and for A1 the frozen layers through M1 of the A0 database. A1 is the routed A0 database rewired in 22 spare cells, with only its 51 changed nets routed again. `signoff/pending` is empty. The sign-off is the machine's `signoff` command; only its SIGNOFF PASS signs a level off.
 
 ## RTL freeze
 
@@ -14,16 +12,16 @@ The RTL of A0 is frozen at commit 3ad9918. A later RTL change needs a reason fro
 
 ## Targets and results
 
-A0 figures are from R32's recording run (commit 9f3c17b, from an empty `build/`) and the release run R33 (commit 6b5b058, the same database and figures); A1 figures are from R34's recording and release runs (commit c3e8b0b for the layout, 2d76e58 for the record). Where a row names an earlier run, that check did not run again in R32 to R34 and the database it read is unchanged.
+Every figure is from R36 (commit 4c4b98e, from an empty `build/`): the recording and release runs of each level and the project's own checks in the same `make signoff`. Where a row names an earlier run, that measure is not part of `make signoff` and the database it read is unchanged (R36's placed and routed DEF files are byte-identical to those of R32 and R34).
 
-| target | required | A0 (R32, R33) | A1 (R34) |
+| target | required | A0 (R36) | A1 (R36) |
 |---|---|---|---|
 | core clock, SS | 1.176 ns (850 MHz) | setup +11.6 ps (sign-off, extracted) | +11.6 ps |
 | hold, every mode at SS, TT and FF | met | +5.3 ps at FF, +9.0 ps at TT, +16.3 ps at SS | +5.3 ps at FF, +9.0 ps at TT, +16.3 ps at SS |
 | management clock | 10 ns | met | met |
 | port budgets | transport 420 ps, DMA 590 ps, host 530 ps, register port 4 ns | in the SDC of every mode; `sdc` and `constrained` pass | as A0 |
 | port register skew | 5% of the period (58.8 ps) | 28.7 ps | 29.0 ps |
-| clock skew and insertion delay (TT) | `clk` 86 ps, macros 172 ps, at most 430 ps | 59.1 ps, 101.9 ps, 253.8 to 348.9 ps (`make layout-check`, R32) | clock tree unchanged (`frozen`) |
+| clock skew and insertion delay (TT) | `clk` 86 ps, macros 172 ps, at most 430 ps | 59.1 ps, 101.9 ps, 253.8 to 348.9 ps (`make layout-check`) | clock tree unchanged (`frozen`) |
 | clock-pin slew (TT) | 60 ps | 33.4 ps worst | 33.4 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met (the reject pulse repeated by two spare inverters) |
 | throughput, 256-byte records at three replicas | at most 15 cycles a record | 12.01 cycles (`test=workload`) | 12.01 cycles |
@@ -36,19 +34,19 @@ A0 figures are from R32's recording run (commit 9f3c17b, from an empty `build/`)
 | utilization outside macros, halos and notch | 50% | 49.6% at placement (R16, same placement), 55.6% after routing | as A0 |
 | outline | at most 52,000 µm² | 51,920 µm² (220 by 236 µm, L) | as A0 |
 | size | about 64,000 cells (corrected plan) | 63,892 at synthesis, 73,457 placed with scan, tree and repair | 63,914 in its netlist, 73,457 placed, no cell added |
-| spare cells per change | fewer than 30 | 67 complete clusters placed (`make layout-check`, R32) | credit 8, overrun 14 (`make a1-spare-check`, R34) |
+| spare cells per change | fewer than 30 | 67 complete clusters placed (`make layout-check`) | credit 8, overrun 14 (`make a1-spare-check`) |
 | layers through M1 | as A0 | start database | unchanged (`frozen` and `make a1-spare-check`) |
 | routing layers | signals to M7, grid on M8 and M9 | signals M2 to M7; M8 and M9 straps across the outline | as A0 |
 | routing | no marker | 0 markers, 715,758 µm of wire | 0 markers, 716,436 µm of wire |
-| DRC | no class beyond a stock block's | passes (no marker in the deck's windows) | passes (no marker in the deck's windows) |
+| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows; none in 19 further draws, which with it cover 347 of the 465 windows outside the notch, R37) | passes (no marker in the deck's 106 windows) |
 | LVS | clean | passes | passes |
 | power | from the workload | 94.6 mW at TT | 94.6 mW |
 | static IR drop | 3% per rail | 2.91% worst rail | 2.91% |
-| A1 function | bench on the A1 RTL, model under the A1 rule | not applicable | 12 of 12 runs, coverage passes (R34; in CI since R17); model: no error (9d52266) |
+| A1 function | bench on the A1 RTL, model under the A1 rule | not applicable | 12 of 12 runs, coverage passes (in CI since R17); model: no error (9d52266) |
 
 ## Release 1.0
 
-The release commit is 6f02461; its build inputs are those of c3e8b0b, and its record (`runs/signoff.csv`) that of 2d76e58. The release verdict of each level is a run of its own, after the recording runs: **SIGNOFF PASS lce** for A0 (R33) and **SIGNOFF PASS lce_a1** for A1 (R34, 30 checks passed), with `signoff/pending` empty. A0 was built from an empty `build/` in R32 and recorded there; A1 was built and recorded in R34 on that A0 database, after two fixes to the respin's route that left A0's database byte-identical. These are the commands of `make signoff` and `make release`, run stage by stage in one checkout (runs/r32_clean_build.rst), not one uninterrupted `make signoff` of the release commit. The views of both levels are built by `make signoff` (`make views`, `make a1-views`; A1's from R34's layout) and are not committed.
+The release commit is 4c4b98e, and its release run is R36 (runs/r36_release.rst): in a fresh clone of that commit with an empty `build/`, `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` passed in 10,767 s and `make release` passed after it, with **SIGNOFF PASS lce** and **SIGNOFF PASS lce_a1** and `signoff/pending` empty. The recording runs left `runs/signoff.csv` unchanged. The views of both levels are built by `make signoff` (`make views`, `make a1-views`) and are not committed. The commits after 4c4b98e add records, documents and two measuring scripts that read a built database (`make integration-figures`, `flow/drc_windows.py`); none of them changes an input of the build or of the sign-off. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of 894c4c5 with an empty HOME in 752 s (R38).
 
 ## Using the repository
 
@@ -62,6 +60,7 @@ The tools are those of the machine: Yosys with `read_slang`, Verilator, Icarus V
 | `make signoff` | every stage of A0 and of the A1 respin to GDS, `signoff run --record` on both levels, the project's own checks and the views of both levels; it fails if any of them fails |
 | `make release` | `signoff run --release` on both levels, on the databases and record of the last `make signoff` |
 | `make views` | the hand-off views of a database under `build/views/NAME/` (`make views-check`, `make views-check-fails`) |
+| `make integration-figures` | the pin table and the clock latency over every clock pin at SS, TT and FF of a level's database, with the parasitics of its last sign-off run, for the integration notes (`make a1-integration-figures` for A1) |
 | `make flow-check` | holds the placed design to the floorplan and scan targets (`make flow-check-fails`) |
 | `make floorplan-fails` | shows the floorplan stopping on a netlist without one descriptor FIFO macro |
 | `make layout-check` | holds the routed database to the SLVT share, utilization, spare clusters, notch, pin edges and the clock skew and insertion-delay targets (`make layout-check-fails`) |
@@ -101,13 +100,14 @@ The figures rest on the fakeram macros' typical-only timing views, derated by 10
 
 - `make a1-spare-check` counts the spare cells of each A1 change against the limit of 30, finds no cell added, moved or resized, and compares the merged A0 and A1 GDS on every layer through M1; `make a1-spare-check-fails` shows it failing on a moved cell, an added M1 shape and a lowered limit.
 
-R32's `make signoff` (commit 9f3c17b, from an empty `build/`) ran these on the A0 database of its sign-off: flow-check, flow-check-fails, floorplan-fails, layout-check (`clk` skew 59.1 ps, macro skew 101.9 ps, insertion delay 253.8 to 348.9 ps), layout-check-fails, scan-sim (16 chains), scan-sim-fails, reset-sim, reset-sim-fails, and the views of A0 with views-check and views-check-fails passed. On R34's A1 layout, `make a1-spare-check` (8 and 14 spare cells, no cell added, moved or resized, the 19 layers through M1 unchanged), `make a1-spare-check-fails` (moved cell, added M1 shape and lowered limit each fail) and `make a1-views` with its read-back check passed.
+R36's `make signoff` (commit 4c4b98e, from an empty `build/`) ran these on the databases of its sign-off: flow-check, flow-check-fails, floorplan-fails, layout-check (`clk` skew 59.1 ps, macro skew 101.9 ps, insertion delay 253.8 to 348.9 ps), layout-check-fails, scan-sim (16 chains), scan-sim-fails, reset-sim, reset-sim-fails, the views of A0 with views-check and views-check-fails, and on A1 a1-spare-check (8 and 14 spare cells, no cell added, moved or resized, the layers through M1 unchanged), a1-spare-check-fails (moved cell, added M1 shape and lowered limit each fail) and a1-views with its read-back check. All passed.
 
 ## Open and known weaknesses
 
-- The respin routes its changed nets in a scratch session that holds every other net as special wiring, and that router does not see the 20 nm corner-to-corner rule of M2 and M3 against held wires, nor a kept pin via's pad against a held wire. Blockages over each round's markers, and a kept pad's A0 M2 given back where a marker meets it, closed R34 in three rounds; another change could meet a case that neither mends. The stage keeps its round with the fewest markers and does not stop on them, so sign-off's routing check is what judges the result.
-- The DRC deck runs on a sample of the die's windows (106 of 528), so a marker outside them is not seen.
+- The respin routes its changed nets in a scratch session that holds every other net as special wiring, and that router does not see the 20 nm corner-to-corner rule of M2 and M3 against held wires, nor a kept pin via's pad against a held wire. Blockages over each round's markers, and a kept pad's A0 M2 given back where a marker meets it, closed R34 and R36 in three rounds; another change could meet a case that neither mends. The stage keeps its round with the fewest markers and does not stop on them, so sign-off's routing check is what judges the result.
+- The DRC deck runs on a sample of the die's windows (106 of 528). Nineteen further draws of A0's released GDS (`--seed`, R37) found no marker, and with the sign-off's draw cover 347 of the 465 windows outside the notch; a marker in a window that no draw took is not seen, and A1's GDS was judged on the sign-off's own draw only.
 - The route-repair stage checks each round with the router's DRC in the 5 µm around the rerouted nets' pins only.
 - The detailed route stops after its seventh pass, since the eighth once grew past the machine's memory; the route-repair stage reroutes the nets of the markers that remain.
 - `flow/final.tcl` and `flow/route_nets.tcl` each write the via LEF of the line-end via (a known duplicate), and the stage scripts repeat their opening lines.
-- The release runs were made in the working checkout on a stage cache that R32 built from empty in the same session, not from a fresh clone: the synthesis key holds absolute RTL paths, so a clone in another folder rebuilds everything. R32 found that `make signoff` did not build the A1 RTL copy that A1's sign-off reads (fixed in 6b5b058); no uninterrupted `make signoff` of the release commit from an empty `build/` has run since.
+- The synthesis key holds absolute RTL paths, so a clone in another folder synthesizes again; R36's netlist differs from the earlier build's only in those source attributes, and its placed database is the same.
+- A clean route stage leaves a report of an earlier run's remaining nets (`route_remaining.rpt` under the respin's reports) in place when it has none of its own to write; the stages read no such report.
