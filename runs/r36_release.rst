@@ -1,5 +1,5 @@
 R36 and R37: the release run from a clean checkout, and further DRC draws
-========================================================================
+=========================================================================
 
 R36: make signoff and make release of commit 4c4b98e
 ----------------------------------------------------
