@@ -33,24 +33,28 @@ early: $(FLOW_DIR)/3_4_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # continuous integration
+# A1 gets every check that needs no layout: its function, its netlist's size and its constraints on that netlist.
+# The rest of A1 starts from the routed A0 database, which only make signoff builds.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --only size --out build/signoff/size
 	$(MAKE) early
 	$(MAKE) flow-check
 	$(MAKE) flow-check-fails
 	$(MAKE) floorplan-fails
-	$(MAKE) a1-rtl
-	signoff run signoff/lce_a1.toml --only lock,design,bench,coverage --out build/signoff/a1_function
+	$(MAKE) a1-rtl a1-netlist
+	signoff run signoff/lce_a1.toml --only lock,design,bench,coverage,mutants,size --out build/signoff/a1_function
+	signoff run signoff/lce_a1.toml --early $(A1_NETLIST)
 
 # whole sign-off from a clean checkout: every stage of A0 and of the A1 respin to GDS, then the command on
-# both levels, the project's own checks and the views of both levels.
+# both levels, the project's own checks, the views of both levels and the protocol models.
 # The A1 respin (on LCE_CPUS) is built while the command and the own checks judge A0. Every check runs even
 # when one before it fails, and the target fails if any did.
 # --record writes runs/signoff.csv from this run. The release verdict is a run of its own (make release),
 # since the command compares a release with the record and does not record it.
 OWN_CHECKS := flow-check flow-check-fails floorplan-fails layout-check layout-check-fails scan-sim scan-sim-fails \
-	reset-sim reset-sim-fails views views-check views-check-fails
+	reset-sim reset-sim-fails views views-check views-check-fails model
 A1_CHECKS := a1-spare-check a1-spare-check-fails a1-views
 SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff: final

@@ -403,7 +403,7 @@ Under A1 a record write is issued only while its replica has at least three send
 Hand-off views
 --------------
 
-The views are not committed. ``make views`` writes them for A0 under ``build/views/lce/`` from ``build/flow/6_final.odb``. ``make a1-views`` writes the same views for A1 under ``build/views/lce_a1/`` from ``build/a1/flow/6_final.odb``, and ``make signoff`` builds both. ``make views-check`` reads each SDC back in a fresh session with the view netlist and compares clocks and constrained ports, and ``make views-check-fails`` shows it failing on five spoiled copies. The Liberty models are written one corner a session, from the functional constraints without driving cells, so the fast model is not given the slow corner's clock-to-output. The kit has one extraction model, so there is one SPEF.
+The views are not committed. ``make views`` writes them for A0 under ``build/views/lce/`` from ``build/flow/6_final.odb``. ``make a1-views`` writes the same views for A1 under ``build/views/lce_a1/`` from ``build/a1/flow/6_final.odb``, and ``make signoff`` builds both. ``make views-check`` reads each SDC back in a fresh session with the view netlist and compares clocks and constrained ports, and ``make views-check-fails`` shows it failing on six spoiled copies. The Liberty models are written one corner a session, from the functional constraints without driving cells, so the fast model is not given the slow corner's clock-to-output. ``make views-check`` also requires every output's clock-to-output to fall from the SS model to the TT model and from TT to FF, and fails on a copy whose FF model is the SS model. The kit has one extraction model, so there is one SPEF.
 
 .. list-table::
    :header-rows: 1

@@ -41,24 +41,8 @@ foreach master $macro_masters {
     lappend lef_files $platform/lef/$master.lef
 }
 
-# the V1 via that the detailed route added to the technology is in no LEF, so it is written to one
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
 set via_lef [file dirname $output]/route_vias.lef
-set stream [open $via_lef w]
-puts $stream "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
-foreach via [$tech getVias] {
-    if {[$via getName] ne "VIA12_LINE_END"} continue
-    puts $stream "VIA [$via getName] DEFAULT"
-    foreach box [$via getBoxes] {
-        puts $stream "  LAYER [[$box getTechLayer] getName] ;"
-        puts $stream [format "    RECT %.4f %.4f %.4f %.4f ;" [expr {double([$box xMin]) / $dbu}] \
-            [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-    }
-    puts $stream "END [$via getName]\n"
-}
-puts $stream "END LIBRARY"
-close $stream
+write_via_lef $via_lef
 lappend lef_files $via_lef
 
 set technology [file dirname $output]/final_klayout.lyt

@@ -51,8 +51,9 @@ endef
 .PHONY: synth floorplan place flow-check flow-check-fails floorplan-fails FORCE
 FORCE:
 
+# the key names the sources relative to the checkout, so that a moved checkout keeps its netlist
 $(FLOW_KEYS)/1_synth.key: FORCE
-	$(call content_key,$(LCE_RTL) flow/config.mk constraints/lce_func.sdc,$(ORFS_DONT_USE) $(NUM_CORES))
+	$(call content_key,$(patsubst $(CURDIR)/%,%,$(LCE_RTL)) flow/config.mk constraints/lce_func.sdc,$(ORFS_DONT_USE) $(NUM_CORES))
 
 $(FLOW_DIR)/1_synth.odb: $(FLOW_KEYS)/1_synth.key
 	@mkdir -p $(FLOW_LOGS)

@@ -1,3 +1,5 @@
+source flow/route_procs.tcl
+
 read_db $::env(LCE_INPUT)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -15,22 +17,7 @@ set blockages [expr {[info exists ::env(LCE_BLOCKAGES)] ? $::env(LCE_BLOCKAGES) 
 set pad_patches [expr {[info exists ::env(LCE_PAD_PATCHES)] ? $::env(LCE_PAD_PATCHES) : ""}]
 set pad_segments [expr {[info exists ::env(LCE_PAD_SEGMENTS)] ? $::env(LCE_PAD_SEGMENTS) : ""}]
 
-# the V1 via that the detailed route added to the technology, for the scratch session's LEF
-set dbu [$tech getDbUnitsPerMicron]
-set via [$tech findVia VIA12_LINE_END]
-set stream [open $work/route_vias.lef w]
-puts $stream "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
-if {$via ne "NULL"} {
-    puts $stream "VIA [$via getName] DEFAULT"
-    foreach box [$via getBoxes] {
-        puts $stream "  LAYER [[$box getTechLayer] getName] ;"
-        puts $stream [format "    RECT %.4f %.4f %.4f %.4f ;" [expr {double([$box xMin]) / $dbu}] \
-            [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-    }
-    puts $stream "END [$via getName]\n"
-}
-puts $stream "END LIBRARY"
-close $stream
+write_via_lef $work/route_vias.lef
 set python $::env(PYTHON_EXE)
 exec $python flow/route_def_wires.py held $work/rewired.def $::env(LCE_NETS) \
     $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $work/held.txt $work/stubs.txt $work/segments.txt >@ stdout 2>@ stderr

@@ -152,3 +152,24 @@ proc route_markers {report} {
     close $file
     return $count
 }
+
+# The V1 via that the detailed route adds to the technology is in no LEF, so it is written to one for
+# the tools that read LEF files.
+proc write_via_lef {path} {
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set via [$tech findVia VIA12_LINE_END]
+    set stream [open $path w]
+    puts $stream "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+    if {$via ne "NULL"} {
+        puts $stream "VIA [$via getName] DEFAULT"
+        foreach box [$via getBoxes] {
+            puts $stream "  LAYER [[$box getTechLayer] getName] ;"
+            puts $stream [format "    RECT %.4f %.4f %.4f %.4f ;" [expr {double([$box xMin]) / $dbu}] \
+                [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+        puts $stream "END [$via getName]\n"
+    }
+    puts $stream "END LIBRARY"
+    close $stream
+}

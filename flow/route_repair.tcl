@@ -8,6 +8,8 @@ set reports $::env(LCE_REPORTS)
 set output $::env(LCE_OUTPUT)
 set work [file rootname $output]_rounds
 file mkdir $work
+# a report of an earlier run's remaining markers would stand beside this run's result
+file delete -force $reports/route_remaining.rpt
 set hold_others [info exists ::env(LCE_NETS)]
 
 # markers of a router report, as {type layer {x1 y1 x2 y2} {nets}}, boxes in database units

@@ -4,7 +4,7 @@ VIEW_DB ?= $(FLOW_DIR)/6_final.odb
 VIEW_GDS ?= $(basename $(VIEW_DB)).gds
 VIEW_NAME ?= lce
 VIEW_DIR := build/views/$(VIEW_NAME)
-VIEW_SPOILS := missing empty source clock port
+VIEW_SPOILS := missing empty source clock port corner
 
 LCE_CPUS ?= 0-7
 VIEW_CPUS ?= $(LCE_CPUS)

@@ -35,6 +35,10 @@ if [ -n "${LCE_SPOIL:-}" ]; then
             { echo "source $(realpath flow/views_procs.tcl)"; cat "$views/sdc/${name}_func.sdc"; } > "$sdc" ;;
         clock)
             sed '0,/^create_clock/s/-period [0-9.]*/-period 9999.0000/' "$views/sdc/${name}_func.sdc" > "$sdc" ;;
+        corner)
+            rm "$spoiled/lib/${name}_ff.lib"
+            cp "$views/lib/${name}_ss.lib" "$spoiled/lib/${name}_ff.lib"
+            cp "$views/sdc/${name}_func.sdc" "$sdc" ;;
         port)
             port=$(sed -n 's/^set_output_delay .*\[get_ports {\([^}]*\)}\]$/\1/p' "$views/sdc/${name}_func.sdc" | head -1)
             awk -v tail="[get_ports {$port}]" \
@@ -61,6 +65,16 @@ done
 if [ $failed != 0 ]; then
     echo "FAIL constraints not read back, as views are missing"
     exit 1
+fi
+
+# timing models of their own corners
+log=$views/logs/check_corners.log
+LCE_VIEWS=$views LCE_NAME=$name taskset -c "$cpus" sta -no_splash -exit flow/views_corners.tcl > "$log" 2>&1
+status=$?
+grep -E "^(PASS|FAIL|out of order)" "$log" | sed "s/^/models: /"
+if [ $status != 0 ] || ! grep -q "^PASS" "$log"; then
+    grep -q "^FAIL" "$log" || echo "FAIL models: the check stopped without a verdict (exit $status), see $log"
+    failed=1
 fi
 
 # each mode's constraints stand alone and read back alike

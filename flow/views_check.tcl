@@ -4,12 +4,6 @@ set sdc_file $::env(LCE_SDC)
 set netlist $::env(LCE_NETLIST)
 set failures 0
 
-proc fail {message} {
-    global failures
-    puts "FAIL $message"
-    incr failures
-}
-
 # sources nothing
 set stream [open $sdc_file]
 set command ""

@@ -53,3 +53,10 @@ proc constraint_summary {} {
     }
     return $lines
 }
+
+# a failed item of a view check, counted in the global failures
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}

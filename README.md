@@ -54,10 +54,10 @@ The tools are those of the machine: Yosys with `read_slang`, Verilator, Icarus V
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function checks of `signoff` for A0 (lock, design, bench, coverage, mutants) and for A1 on the patched RTL (lock, design, bench, coverage), the flow through placement, `signoff --early` on the placed database, the floorplan and scan check and its spoiled copies, and the floorplan's stop on a missing macro |
+| `make ci` | the test command: the function checks of `signoff` for A0 (lock, design, bench, coverage, mutants), the flow through placement, the size of the synthesized netlist, `signoff --early` on the placed database, the floorplan and scan check and its spoiled copies, the floorplan's stop on a missing macro, and for A1 the function checks on the patched RTL (lock, design, bench, coverage, mutants), the size of its netlist and `signoff --early` on that netlist |
 | `make place` | synthesis, floorplan, power grid, scan, placement and spares, each stage saving a database under `build/flow/` |
 | `make final` | the clock tree, global and detailed routing, the repair route of the nets at the router's last markers, the grid repair beside the M8 straps, the threshold-voltage swap stage on extracted parasitics, fill, the DEF and the GDS |
-| `make signoff` | every stage of A0 and of the A1 respin to GDS, `signoff run --record` on both levels, the project's own checks and the views of both levels; it fails if any of them fails |
+| `make signoff` | every stage of A0 and of the A1 respin to GDS, `signoff run --record` on both levels, the project's own checks, the views of both levels and the Murphi models; it fails if any of them fails |
 | `make release` | `signoff run --release` on both levels, on the databases and record of the last `make signoff` |
 | `make views` | the hand-off views of a database under `build/views/NAME/` (`make views-check`, `make views-check-fails`) |
 | `make integration-figures` | the pin table and the clock latency over every clock pin at SS, TT and FF of a level's database, with the parasitics of its last sign-off run, for the integration notes (`make a1-integration-figures` for A1) |
@@ -73,6 +73,8 @@ The tools are those of the machine: Yosys with `read_slang`, Verilator, Icarus V
 | `make power-sources` | writes `signoff/lce.power.toml`, the bump feed points of the IR analysis, from the power grid |
 | `make model` | the Murphi models of the messages and of the commit pipeline, under the A0 and A1 credit rules |
 | `make lint` | Verilator lint of the RTL |
+
+`.ci/run` installs the Debian packages that the checks use and runs `make ci` with an empty HOME. For A1, CI runs what the command can judge before routing: the function checks on the patched RTL, the size of the A1 netlist, and `signoff --early` on that netlist (constraints and exceptions in every mode; a netlist has no taps to judge). The other A1 checks (gate-level simulation, which also needs the final netlist, equivalence, structure, crossings, the frozen layers, and every layout and timing check) read the A1 database, which is the routed A0 database rewired. The A0 flow to that database takes about three hours on eight threads, so these checks run in `make signoff` only, as do the checks of A0 after placement.
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes. Detailed routing takes up to 23 GB on eight threads.
 
@@ -96,7 +98,7 @@ The figures rest on the fakeram macros' typical-only timing views, derated by 10
 - `make flow-check` holds the placed design to the floorplan and scan targets: the L outline and the empty notch, macro orientation and grid, halos and keep-outs, utilization, pin sides, routing and grid layers, the 16 chains with one clock each, and the spare-cell reach and area. `make flow-check-fails` shows it failing on six spoiled copies, and `make floorplan-fails` shows the floorplan stopping on a missing macro.
 - `make layout-check` holds the routed database to the SLVT share (35%), utilization, the spare clusters, the notch, the pin edges, and the skew and insertion-delay targets of each clock at TT. `make layout-check-fails` spoils each in turn.
 - `make scan-sim` traces the 16 chains in the database's netlist and shifts a pattern through each in Icarus; `make reset-sim` starts the netlist from unknown state, applies both resets at their minimum length and checks that no control output is unknown.
-- `make views-check` reads each SDC view back in a fresh session and compares clocks and ports; `make views-check-fails` spoils five views.
+- `make views-check` reads each SDC view back in a fresh session and compares clocks and ports, and requires each output's clock-to-output to fall from the SS model to TT and from TT to FF; `make views-check-fails` spoils six views.
 
 - `make a1-spare-check` counts the spare cells of each A1 change against the limit of 30, finds no cell added, moved or resized, and compares the merged A0 and A1 GDS on every layer through M1; `make a1-spare-check-fails` shows it failing on a moved cell, an added M1 shape and a lowered limit.
 
@@ -108,6 +110,4 @@ R36's `make signoff` (commit 4c4b98e, from an empty `build/`) ran these on the d
 - The DRC deck runs on a sample of the die's windows (106 of 528). Nineteen further draws of A0's released GDS (`--seed`, R37) found no marker, and with the sign-off's draw cover 347 of the 465 windows outside the notch; a marker in a window that no draw took is not seen, and A1's GDS was judged on the sign-off's own draw only.
 - The route-repair stage checks each round with the router's DRC in the 5 µm around the rerouted nets' pins only.
 - The detailed route stops after its seventh pass, since the eighth once grew past the machine's memory; the route-repair stage reroutes the nets of the markers that remain.
-- `flow/final.tcl` and `flow/route_nets.tcl` each write the via LEF of the line-end via (a known duplicate), and the stage scripts repeat their opening lines.
-- The synthesis key holds absolute RTL paths, so a clone in another folder synthesizes again; R36's netlist differs from the earlier build's only in those source attributes, and its placed database is the same.
-- A clean route stage leaves a report of an earlier run's remaining nets (`route_remaining.rpt` under the respin's reports) in place when it has none of its own to write; the stages read no such report.
+- The synthesized netlist's source attributes hold the checkout's absolute path, so netlists built in two folders differ in those attributes; their placed DEF files are the same (R36).
