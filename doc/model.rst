@@ -156,7 +156,7 @@ messages, A1 rule           21,182,861    107,075,615     159       No error fou
 commit pipeline             1,755,744     15,169,480      153       No error found
 ==========================  ============  ==============  ========  ===============
 
-The pipeline time includes its liveness pass. The times are longer than on four free CPUs, and the state and rule counts equal those recorded for the same models before this change.
+The pipeline time includes its liveness pass. The times are longer than on four free CPUs, and the state and rule counts equal those recorded for the same models before this change. ``make signoff`` runs ``make model`` too, and in run R39 (commit a931968) each run again found no error with the same state and rule counts.
 
 The A1 run checks the rule of the A1 RTL, in which a record write needs at least 3 credits (``write_credit_three`` in ``lce_wr_arb``), a fetch-and-add at least 3 and a marker at least 1. Its model is the message model with ``WRITE_CREDITS`` set to 3 and ``FAA_CREDITS`` and ``MARKER_CREDITS`` left at 3 and 1. At the model's 3 credits a replica then holds at most one record write or fetch-and-add in flight, which is the A1 engine at the smallest credit load that ``CREDIT`` accepts.
 

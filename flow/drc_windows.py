@@ -2,8 +2,9 @@
 leaves in its drc folder. The power grid puts V8 vias all over the die outside the notch, and a clip's V8
 vias span its window, so a clip is named by the column and row of their centre on the die's grid of 22 by
 24 windows. A clip without V8 lies in the notch or at its edge, where the grid stops, and is counted apart
-without a name. With --gds, the windows of the whole layout that hold V8 are counted too.
-Usage: drc_windows.py [--gds GDS] DRC_DIR..."""
+without a name. With --gds, the windows of the whole layout that hold V8 are counted too, and with --changed
+as well, the windows in which the routing layers of GDS differ from those of the other layout.
+Usage: drc_windows.py [--gds GDS [--changed OTHER_GDS]] DRC_DIR..."""
 import glob
 import os
 import sys
@@ -13,8 +14,11 @@ import klayout.db as db
 COLUMNS, ROWS, WIDTH, HEIGHT = 22, 24, 220.0, 236.0
 arguments = sys.argv[1:]
 gds = None
+other = None
 if arguments[:1] == ["--gds"]:
     gds, arguments = arguments[1], arguments[2:]
+    if arguments[:1] == ["--changed"]:
+        other, arguments = arguments[1], arguments[2:]
 if not arguments:
     sys.exit(__doc__)
 union = set()
@@ -62,3 +66,28 @@ if gds:
                 gridded.add((column, row))
     print(f"windows of {gds} that hold V8: {len(gridded)}; drawn: {len(union & gridded)}; "
           f"named by a draw but without V8 in the layout: {len(union - gridded)}")
+
+if other:
+    # routing layers of the kit from V1 up: M2 is 20, V1 21, M3 to V9 25 to 96, SDT 88 aside
+    routing_layers = {20, 21} | set(range(25, 97)) - {88}
+    other_layout = db.Layout()
+    other_layout.read(other)
+    other_top = other_layout.top_cell()
+    if other_top is None or other_layout.dbu != layout.dbu:
+        sys.exit(f"{other} has no top cell or another database unit")
+    numbers = {(info.layer, info.datatype) for source in (layout, other_layout) for info in source.layer_infos()}
+    changed = set()
+    for number, datatype in sorted(numbers):
+        if number not in routing_layers:
+            continue
+        regions = []
+        for source, cell in ((layout, top), (other_layout, other_top)):
+            index = source.find_layer(number, datatype)
+            regions.append(db.Region() if index is None else db.Region(cell.begin_shapes_rec(index)))
+        for polygon in (regions[0] ^ regions[1]).each():
+            box = polygon.bbox()
+            for column in range(int(box.left // width), int(box.right // width) + 1):
+                for row in range(int(box.bottom // height), int(box.top // height) + 1):
+                    changed.add((column, row))
+    print(f"windows in which the routing layers of {gds} and {other} differ: {len(changed)}; drawn: "
+          f"{len(union & changed)}; not drawn: {' '.join(f'{c},{r}' for c, r in sorted(changed - union)) or 'none'}")

@@ -38,6 +38,9 @@ R34       A1 respin, A1 release       +11.6       0          +5.3       0       
 R36       release run, A0 and A1      +11.6       0          +5.3       0          0 (0)      10,211         r36_release
 R37       DRC draws of A0             not run     not run    not run    not run    0          not measured   r36_release
 R38       detailed placement (CI)     +46.9       0          +17.9      0 (trial)  not run    not measured   below
+R39       release run, A0 and A1      +11.6       0          +5.3       0          0 (0)      10,211         r39_release
+R40       DRC draws of A1             not run     not run    not run    not run    0          not measured   r39_release
+R41       detailed placement (CI)     +46.9       0          +17.9      0 (trial)  not run    not measured   r39_release
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped. From R26 on, the DRC column of an A1 run gives the routing check's markers and, in brackets, the deck's in its windows.
@@ -66,4 +69,4 @@ R31 is ``make ci`` from a fresh clone of commit b456bac with an empty HOME (900 
 
 R35 is ``.ci/run`` (``make ci``) from a fresh clone of commit 477a0f7 with an empty HOME (950 s on seven cores, alone on the machine). The A0 function checks passed in full (lock not applicable in a clone), as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with design, bench and coverage passed).
 
-R38 is ``.ci/run`` (``make ci``) from a fresh clone of commit 894c4c5 with an empty HOME (752 s on seven cores, beside four DRC draws of R37). The A0 function checks passed in full, the lock among them, as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with lock, design, bench and coverage passed). Placed slack at SS with ideal clocks was +46.9 ps for setup and +17.9 ps for hold, and the trial global route had no overflow (17.5% usage, 797,713 µm of wire). The commits after 894c4c5 change records and documents only.
+R38 is ``.ci/run`` (``make ci``) from a fresh clone of commit 894c4c5 with an empty HOME (752 s on seven cores, beside four DRC draws of R37). The A0 function checks passed in full, the lock among them, as did placement, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails`` and the A1 function checks (``SIGNOFF PARTIAL lce_a1`` with lock, design, bench and coverage passed). Placed slack at SS with ideal clocks was +46.9 ps for setup and +17.9 ps for hold, and the trial global route had no overflow (17.5% usage, 797,713 µm of wire). The commits after 894c4c5 up to 8d14494 change records and documents only.

@@ -2,9 +2,9 @@
 
 Enkhuizen-LCE is the replicated-log append and commit engine of one 400G port of a storage RDMA NIC. For each append it reserves log space at replica 0 with a remote fetch-and-add, stages the payload with a CRC-32C trailer, writes the record to each of the log's one to three replicas, and writes a commit marker to each replica once all of them have acknowledged the record and every record before it. It serves 64 logs over three replica connections. The block is one flat level (`lce`) in the ASAP7 PDK at 850 MHz, with 16 SRAM macros in an L-shaped outline of 220 by 236 µm. A0 is the first tape-out. A1 is a metal-only respin of the routed A0 database in spare cells, described by an RTL and bench patch in `eco/a1`.
 
-![routed layout of A0: the picture of R23, which R36's released database draws byte for byte](runs/r23_routed.png)
+![routed layout of A0: the picture of R23, which the released database of R36 and R39 draws byte for byte](runs/r23_routed.png)
 
-Both levels are signed off by the command. R36 is one uninterrupted `make signoff` and then `make release`, in a fresh clone of the release commit 4c4b98e with an empty `build/` and eight pinned threads. It rebuilt A0 and the A1 respin to GDS, ran `signoff run --record` on each, ran every check of the project's own and built the views of both levels, and the release runs ended in **SIGNOFF PASS lce** (29 passed) and **SIGNOFF PASS lce_a1** (30 passed), the record among them: setup and hold in every mode at SS, TT and FF, slew, DRC, LVS, routing, IR, equivalence, gate-level simulation, the bench, coverage and mutants, and for A1 the frozen layers through M1 of the A0 database. A1 is the routed A0 database rewired in 22 spare cells, with only its 51 changed nets routed again. `signoff/pending` is empty. The sign-off is the machine's `signoff` command; only its SIGNOFF PASS signs a level off.
+Both levels are signed off by the command. R39 is one uninterrupted `make signoff` and then `make release`, in a fresh clone of the release commit a931968 with an empty `build/` and eight pinned threads. It rebuilt A0 and the A1 respin to GDS, ran `signoff run --record` on each, ran every check of the project's own and the Murphi models, and built the views of both levels, and the release runs ended in **SIGNOFF PASS lce** (29 passed) and **SIGNOFF PASS lce_a1** (30 passed), the record among them: setup and hold in every mode at SS, TT and FF, slew, DRC, LVS, routing, IR, equivalence, gate-level simulation, the bench, coverage and mutants, and for A1 the frozen layers through M1 of the A0 database. A1 is the routed A0 database rewired in 22 spare cells, with only its 51 changed nets routed again. `signoff/pending` is empty. The sign-off is the machine's `signoff` command; only its SIGNOFF PASS signs a level off.
 
 ## RTL freeze
 
@@ -12,9 +12,9 @@ The RTL of A0 is frozen at commit 3ad9918. A later RTL change needs a reason fro
 
 ## Targets and results
 
-Every figure is from R36 (commit 4c4b98e, from an empty `build/`): the recording and release runs of each level and the project's own checks in the same `make signoff`. Where a row names an earlier run, that measure is not part of `make signoff` and the database it read is unchanged (R36's placed and routed DEF files are byte-identical to those of R32 and R34).
+Every figure is from R39 (commit a931968, from an empty `build/`): the recording and release runs of each level and the project's own checks in the same `make signoff`. R36, the release run of the earlier commit 4c4b98e, gave the same figures, and its routed DEF files of both levels are byte-identical to R39's. Where a row names another run, that measure is not part of `make signoff` and the database it read is the same.
 
-| target | required | A0 (R36) | A1 (R36) |
+| target | required | A0 (R39) | A1 (R39) |
 |---|---|---|---|
 | core clock, SS | 1.176 ns (850 MHz) | setup +11.6 ps (sign-off, extracted) | +11.6 ps |
 | hold, every mode at SS, TT and FF | met | +5.3 ps at FF, +9.0 ps at TT, +16.3 ps at SS | +5.3 ps at FF, +9.0 ps at TT, +16.3 ps at SS |
@@ -31,22 +31,22 @@ Every figure is from R36 (commit 4c4b98e, from an empty `build/`): the recording
 | equivalence | layout against netlist and RTL | `equiv` and `rtl` pass | pass (netlist: the A0 netlist patched by the same query) |
 | clock-domain crossings | listed and checked | 9 of 9 | 9 of 9 |
 | SLVT share | at most 35% of cells | 9.0% | 9.0% (no cell changed) |
-| utilization outside macros, halos and notch | 50% | 49.6% at placement (R16, same placement), 55.6% after routing | as A0 |
+| utilization outside macros, halos and notch | 50% | 49.6% at placement, 55.6% after routing | as A0 |
 | outline | at most 52,000 µm² | 51,920 µm² (220 by 236 µm, L) | as A0 |
 | size | about 64,000 cells (corrected plan) | 63,892 at synthesis, 73,457 placed with scan, tree and repair | 63,914 in its netlist, 73,457 placed, no cell added |
 | spare cells per change | fewer than 30 | 67 complete clusters placed (`make layout-check`) | credit 8, overrun 14 (`make a1-spare-check`) |
 | layers through M1 | as A0 | start database | unchanged (`frozen` and `make a1-spare-check`) |
 | routing layers | signals to M7, grid on M8 and M9 | signals M2 to M7; M8 and M9 straps across the outline | as A0 |
 | routing | no marker | 0 markers, 715,758 µm of wire | 0 markers, 716,436 µm of wire |
-| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows; none in 19 further draws, which with it cover 347 of the 465 windows outside the notch, R37) | passes (no marker in the deck's 106 windows) |
+| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows; none in 19 further draws, which with it cover 347 of the 465 windows outside the notch, R37) | passes (no marker in the deck's 106 windows; none in 19 further draws, which cover 36 of the 41 windows whose wiring the respin changed, R40) |
 | LVS | clean | passes | passes |
 | power | from the workload | 94.6 mW at TT | 94.6 mW |
 | static IR drop | 3% per rail | 2.91% worst rail | 2.91% |
-| A1 function | bench on the A1 RTL, model under the A1 rule | not applicable | 12 of 12 runs, coverage passes (in CI since R17); model: no error (9d52266) |
+| A1 function | bench on the A1 RTL, model under the A1 rule | not applicable | 12 of 12 runs, coverage and mutants pass (bench and coverage in CI since R17, mutants since R41); model: no error |
 
 ## Release 1.0
 
-The release commit is 4c4b98e, and its release run is R36 (runs/r36_release.rst): in a fresh clone of that commit with an empty `build/`, `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` passed in 10,767 s and `make release` passed after it, with **SIGNOFF PASS lce** and **SIGNOFF PASS lce_a1** and `signoff/pending` empty. The recording runs left `runs/signoff.csv` unchanged. The views of both levels are built by `make signoff` (`make views`, `make a1-views`) and are not committed. The commits after 4c4b98e add records, documents and two measuring scripts that read a built database (`make integration-figures`, `flow/drc_windows.py`); none of them changes an input of the build or of the sign-off. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of 894c4c5 with an empty HOME in 752 s (R38).
+The release commit is a931968, and its release run is R39 (runs/r39_release.rst): in a fresh clone of that commit with an empty `build/`, `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` passed in 11,419 s and `make release` passed after it, with **SIGNOFF PASS lce** and **SIGNOFF PASS lce_a1** and `signoff/pending` empty. The recording runs left `runs/signoff.csv` unchanged. The views of both levels are built by `make signoff` (`make views`, `make a1-views`) and are not committed. The first release run, R36 on commit 4c4b98e, passed in the same way and gave the same databases. Commit a931968 adds the A1 checks of CI, the corner check of the views and the models to `make signoff`, and changes three flow scripts without changing their output. The commits after it add records and documents, and the `--changed` count of `flow/drc_windows.py`, which reads built layouts; none of them changes an input of the build or of the sign-off. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of a931968 with an empty HOME in 1,180 s, beside the detailed route of R39 (R41).
 
 ## Using the repository
 
@@ -102,12 +102,12 @@ The figures rest on the fakeram macros' typical-only timing views, derated by 10
 
 - `make a1-spare-check` counts the spare cells of each A1 change against the limit of 30, finds no cell added, moved or resized, and compares the merged A0 and A1 GDS on every layer through M1; `make a1-spare-check-fails` shows it failing on a moved cell, an added M1 shape and a lowered limit.
 
-R36's `make signoff` (commit 4c4b98e, from an empty `build/`) ran these on the databases of its sign-off: flow-check, flow-check-fails, floorplan-fails, layout-check (`clk` skew 59.1 ps, macro skew 101.9 ps, insertion delay 253.8 to 348.9 ps), layout-check-fails, scan-sim (16 chains), scan-sim-fails, reset-sim, reset-sim-fails, the views of A0 with views-check and views-check-fails, and on A1 a1-spare-check (8 and 14 spare cells, no cell added, moved or resized, the layers through M1 unchanged), a1-spare-check-fails (moved cell, added M1 shape and lowered limit each fail) and a1-views with its read-back check. All passed.
+R39's `make signoff` (commit a931968, from an empty `build/`) ran these on the databases of its sign-off: flow-check (49.6% utilization at placement), flow-check-fails, floorplan-fails, layout-check (`clk` skew 59.1 ps, macro skew 101.9 ps, insertion delay 253.8 to 348.9 ps), layout-check-fails, scan-sim (16 chains), scan-sim-fails, reset-sim, reset-sim-fails, the views of A0 with views-check and views-check-fails, `make model` (three runs, no error), and on A1 a1-spare-check (8 and 14 spare cells, no cell added, moved or resized, the layers through M1 unchanged), a1-spare-check-fails (moved cell, added M1 shape and lowered limit each fail) and a1-views with its read-back and corner checks. All passed.
 
 ## Open and known weaknesses
 
 - The respin routes its changed nets in a scratch session that holds every other net as special wiring, and that router does not see the 20 nm corner-to-corner rule of M2 and M3 against held wires, nor a kept pin via's pad against a held wire. Blockages over each round's markers, and a kept pad's A0 M2 given back where a marker meets it, closed R34 and R36 in three rounds; another change could meet a case that neither mends. The stage keeps its round with the fewest markers and does not stop on them, so sign-off's routing check is what judges the result.
-- The DRC deck runs on a sample of the die's windows (106 of 528). Nineteen further draws of A0's released GDS (`--seed`, R37) found no marker, and with the sign-off's draw cover 347 of the 465 windows outside the notch; a marker in a window that no draw took is not seen, and A1's GDS was judged on the sign-off's own draw only.
-- The route-repair stage checks each round with the router's DRC in the 5 µm around the rerouted nets' pins only.
+- The DRC deck runs on a sample of the die's windows (106 of 528). Nineteen further draws of each level's released GDS (`--seed`, R37 and R40) found no marker, and with the sign-off's draw cover 347 of the 465 windows outside the notch. A marker in a window that no draw took is not seen. Five of the 41 windows whose wiring the A1 respin changed were never drawn (R40).
+- The route-repair stage checks each round with the router's DRC only inside each rerouted net's pin box widened by 5 µm. A wire that detours beyond that box is judged by sign-off's routing check alone.
 - The detailed route stops after its seventh pass, since the eighth once grew past the machine's memory; the route-repair stage reroutes the nets of the markers that remain.
 - The synthesized netlist's source attributes hold the checkout's absolute path, so netlists built in two folders differ in those attributes; their placed DEF files are the same (R36).
