@@ -41,6 +41,7 @@ R38       detailed placement (CI)     +46.9       0          +17.9      0 (trial
 R39       release run, A0 and A1      +11.6       0          +5.3       0          0 (0)      10,211         r39_release
 R40       DRC draws of A1             not run     not run    not run    not run    0          not measured   r39_release
 R41       detailed placement (CI)     +46.9       0          +17.9      0 (trial)  not run    not measured   r39_release
+R42       detailed placement (CI)     +46.9       0          +17.9      0 (trial)  not run    not measured   r39_release
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped. From R26 on, the DRC column of an A1 run gives the routing check's markers and, in brackets, the deck's in its windows.

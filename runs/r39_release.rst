@@ -1,4 +1,4 @@
-R39 to R41: the release run of a931968, DRC draws of A1, CI
+R39 to R42: the release run of a931968, DRC draws of A1, CI
 ===========================================================
 
 R39: make signoff and make release of commit a931968
@@ -48,4 +48,4 @@ R41: CI of a931968
 
 R41 is ``.ci/run`` (``make ci``) from a fresh clone of commit a931968 with an empty HOME, on seven cores (8 to 14, ``LCE_CPUS=8-14 NUM_CORES=7``) beside the global and detailed route of R39. It passed in 1,180 s. Every check passed: the A0 function checks (lock, design, bench, coverage, mutants), placement, the size of the synthesized netlist (63,892 cells), ``signoff --early`` on the placed database, ``make flow-check``, ``make flow-check-fails`` and ``make floorplan-fails``. A1 had its function checks on the patched RTL (lock, design, bench, coverage, and mutants, 30 of 30 and 20 of 20 in control), the size of its netlist (63,914 cells), and ``signoff --early`` on that netlist (lock, constrained, exceptions, sdc; placement not applicable). Placed slack at SS with ideal clocks was +46.9 ps for setup and +17.9 ps for hold, and the trial global route had no overflow (17.5% usage, 797,713 µm of wire), as in R38.
 
-In R41 the A1 function checks with mutants took 331 s, the A1 early run 53 s, and the two size checks 17 and 14 s. R41 ran beside a detailed route, and its 1,180 s is close to the 20 minutes that CI aims at. R38, which had the checks of the release commit before these, took 752 s beside four DRC draws. ``.ci/run`` has not been timed on an otherwise idle machine since this commit.
+In R41 the A1 function checks with mutants took 331 s, the A1 early run 53 s, and the two size checks 17 and 14 s. R41 ran beside a detailed route, and its 1,180 s is close to the 20 minutes that CI aims at. R38, which had the checks of the release commit before these, took 752 s beside four DRC draws. R42 is ``.ci/run`` from a fresh clone of commit 3d2d1ec (the records of R39 to R41 on top of a931968) with an empty HOME and the default eight threads on cores 0 to 7, with nothing else running on the machine. Every check passed as in R41, in 944 s.

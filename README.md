@@ -46,7 +46,7 @@ Every figure is from R39 (commit a931968, from an empty `build/`): the recording
 
 ## Release 1.0
 
-The release commit is a931968, and its release run is R39 (runs/r39_release.rst): in a fresh clone of that commit with an empty `build/`, `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` passed in 11,419 s and `make release` passed after it, with **SIGNOFF PASS lce** and **SIGNOFF PASS lce_a1** and `signoff/pending` empty. The recording runs left `runs/signoff.csv` unchanged. The views of both levels are built by `make signoff` (`make views`, `make a1-views`) and are not committed. The first release run, R36 on commit 4c4b98e, passed in the same way and gave the same databases. Commit a931968 adds the A1 checks of CI, the corner check of the views and the models to `make signoff`, and changes three flow scripts without changing their output. The commits after it add records and documents, and the `--changed` count of `flow/drc_windows.py`, which reads built layouts; none of them changes an input of the build or of the sign-off. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of a931968 with an empty HOME in 1,180 s, beside the detailed route of R39 (R41).
+The release commit is a931968, and its release run is R39 (runs/r39_release.rst): in a fresh clone of that commit with an empty `build/`, `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` passed in 11,419 s and `make release` passed after it, with **SIGNOFF PASS lce** and **SIGNOFF PASS lce_a1** and `signoff/pending` empty. The recording runs left `runs/signoff.csv` unchanged. The views of both levels are built by `make signoff` (`make views`, `make a1-views`) and are not committed. The first release run, R36 on commit 4c4b98e, passed in the same way and gave the same databases. Commit a931968 adds the A1 checks of CI, the corner check of the views and the models to `make signoff`, and changes three flow scripts without changing their output. The commits after it add records and documents, and the `--changed` count of `flow/drc_windows.py`, which reads built layouts; none of them changes an input of the build or of the sign-off. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of a931968 with an empty HOME in 1,180 s beside the detailed route of R39 (R41), and from a fresh clone of 3d2d1ec in 944 s on an otherwise idle machine (R42).
 
 ## Using the repository
 
