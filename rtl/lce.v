@@ -240,6 +240,8 @@ module lce #(
     wire [63:0]  log_enable;
     wire [63:0]  log_failed;
     wire [191:0] log_mask;
+    wire         enable_write;
+    wire         config_fenced;
 
     wire         ctx_pop_req;
     wire [5:0]   ctx_pop_log;
@@ -295,6 +297,8 @@ module lce #(
         .log_enable        (log_enable),
         .log_failed        (log_failed),
         .log_mask          (log_mask),
+        .enable_write      (enable_write),
+        .config_fenced     (config_fenced),
         .ctx_pop_req       (ctx_pop_req),
         .ctx_pop_log       (ctx_pop_log),
         .ctx_pop_ack       (ctx_pop_ack),
@@ -408,6 +412,8 @@ module lce #(
         .log_enable        (log_enable),
         .log_failed        (log_failed),
         .log_mask          (log_mask),
+        .enable_write      (enable_write),
+        .config_fenced     (config_fenced),
         .ret_log           (ret_log),
         .ret_outstanding   (ret_outstanding),
         .ctx_pop_req       (ctx_pop_req),

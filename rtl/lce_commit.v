@@ -40,6 +40,8 @@ module lce_commit #(
     output     [63:0]  log_enable,
     output     [63:0]  log_failed,
     output     [191:0] log_mask,
+    output             enable_write,
+    input              config_fenced,
 
     output             mk_valid,
     output     [127:0] mk_data,
@@ -103,6 +105,7 @@ module lce_commit #(
     wire [511:0] ptr_flat;
     wire [191:0] ptr_acked_flat;
     wire [575:0] outstanding_flat;
+    wire [63:0]  log_busy;
     wire [63:0]  scan_pending;
 
     assign log_enable = enable;
@@ -659,15 +662,20 @@ module lce_commit #(
             assign ptr_flat[8*log_index +: 8] = ptr;
             assign ptr_acked_flat[3*log_index +: 3] = ptr_acked;
             assign outstanding_flat[9*log_index +: 9] = outstanding;
+            assign log_busy[log_index] = |outstanding;
             assign scan_pending[log_index] = pending;
         end
     endgenerate
 
     // register access
+    // A log's configuration is fixed from the pop of each append until its commit
+    // or rejection, because the fetch-and-add, the retire, the acknowledgments,
+    // the scans and the markers each read it again.
     wire reg_is_enable = reg_addr_q[9:1] == 9'h00C;
     wire reg_is_failed = reg_addr_q[9:1] == 9'h00D;
     wire reg_is_context = reg_addr_q[9:8] == 2'b10;
-    wire reg_context_refused = (reg_field == 2'd3) | enable[reg_log] | ((reg_field == 2'd1) & ~reg_wdata_q[16]);
+    wire reg_log_in_use = enable[reg_log] | log_busy[reg_log] | config_fenced;
+    wire reg_context_refused = (reg_field == 2'd3) | reg_log_in_use | ((reg_field == 2'd1) & ~reg_wdata_q[16]);
     wire reg_refused = ~sweep_done | ~(reg_is_enable | reg_is_failed | reg_is_context) |
                        (reg_we_q & (reg_is_failed | (reg_is_context & reg_context_refused)));
     wire reg_local = reg_refused | ~reg_is_context;
@@ -720,10 +728,12 @@ module lce_commit #(
         end
     end
 
+    assign enable_write = reg_decode & ~reg_refused & reg_we_q & reg_is_enable;
+
     always @(posedge clk) begin
         if (rst) begin
             enable <= 64'd0;
-        end else if (reg_decode & ~reg_refused & reg_we_q & reg_is_enable) begin
+        end else if (enable_write) begin
             if (reg_addr_q[0])
                 enable[63:32] <= reg_wdata_q;
             else

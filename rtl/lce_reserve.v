@@ -11,6 +11,8 @@ module lce_reserve #(
     input  wire [63:0]  log_enable,
     input  wire [63:0]  log_failed,
     input  wire [191:0] log_mask,
+    input  wire         enable_write,
+    output wire         config_fenced,
 
     output wire         ctx_pop_req,
     output wire [5:0]   ctx_pop_log,
@@ -106,7 +108,18 @@ assign res_ready = table_room & (~pop_valid | pop_leaving);
 wire       pop = res_valid & res_ready;
 wire [5:0] res_log = res_data[17:12];
 wire       res_reserved_set = |res_data[31:18] | |res_data[127:48];
-wire [1:0] res_status = ~log_enable[res_log] ? STATUS_DISABLED
+// A log whose mask lacks replica 0 was never configured since reset, and is
+// treated as disabled, since its records would commit without being written.
+wire [63:0] log_usable;
+
+genvar log_index;
+generate
+    for (log_index = 0; log_index < 64; log_index = log_index + 1) begin : g_usable
+        assign log_usable[log_index] = log_enable[log_index] & log_mask[3*log_index];
+    end
+endgenerate
+
+wire [1:0] res_status = ~log_usable[res_log] ? STATUS_DISABLED
                       : log_failed[res_log] ? STATUS_LOG_FAILED
                       : STATUS_OK;
 
@@ -139,6 +152,29 @@ always @(posedge clk) begin
         pop_status <= res_status;
     end
 end
+
+// configuration fence
+// Entries popped before the last enable write may belong to a log that it
+// disabled, and they read that log's context until they retire. Configuration
+// writes wait for the table to retire past the pop count of that write.
+reg [8:0] fence_count;
+reg       fence_valid;
+
+always @(posedge clk) begin
+    if (rst)
+        fence_valid <= 1'b0;
+    else if (enable_write)
+        fence_valid <= 1'b1;
+    else if (retire_count == fence_count)
+        fence_valid <= 1'b0;
+end
+
+always @(posedge clk) begin
+    if (enable_write)
+        fence_count <= pop_count + {8'd0, pop};
+end
+
+assign config_fenced = fence_valid & (retire_count != fence_count);
 
 // base address, then fetch-and-add
 reg [7:0]  faa_index;
