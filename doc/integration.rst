@@ -196,6 +196,8 @@ Over every clock pin, registers and macros alike, the latency spans a wider rang
      - 57.7 to 79.9
      - 22.2
 
+In capture, ``clk`` and ``mgmt_clk`` must be pulsed in separate capture cycles, because hold between the two clocks is not timed in that mode. The crossings of the register bridge are direct paths from flop to flop, and the ``clk`` tree arrives after the ``mgmt_clk`` tree.
+
 Port budgets
 ------------
 
@@ -237,7 +239,9 @@ Resets
 
 ``rst_n`` and ``mgmt_rst_n`` are active low and may be asserted asynchronously. Each is synchronized in its own domain, so the top needs no timing for the release. Each pin drives only the first stage of its synchronizer and is timed to it with a maximum delay of 1,176 ps, clock latency ignored, and with no hold check. Either reset must be held for at least 100 ns with both clocks running, whether it is asserted alone or together with the other (*Enkhuizen-LCE interface*, section "Clocks and resets").
 
-After ``rst_n`` is released the block clears its bitmap and context memories for about 80 core cycles. ``dma_desc_ready``, ``dma_pay_tready`` and ``xport_cpl_ready`` stay low until ``STATUS.READY`` reads 1.
+After ``rst_n`` is released the block clears its bitmap and context memories in 64 core cycles. ``dma_pay_tready`` and ``xport_cpl_ready`` rise at most 69 core cycles after ``rst_n`` rises, and ``dma_desc_ready`` waits for ``CTRL.START`` too.
+
+A replica's credits may be loaded only while none of its work requests is outstanding or waiting to be issued, after a core reset or at any other time, and every replica in the mask of an enabled log must have its credits loaded (*Enkhuizen-LCE interface*, sections "Work requests" and "Registers").
 
 A core reset alone abandons all traffic of the engine and leaves every replica's credits at zero, and it places the following duties on its neighbours.
 

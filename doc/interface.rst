@@ -34,9 +34,9 @@ port            direction  description
 ``mgmt_rst_n``  in         management reset, active low, asynchronous assertion
 ==============  =========  =========================================================
 
-Each reset is synchronized in its own domain, so its effect begins and ends a few cycles of that domain's clock after the pin moves. The minimum assertion of each reset is 100 ns, with both clocks running. This covers the synchronizers, the pipelines and the register handshake between the domains.
+Each reset is synchronized in its own domain, so its effect begins and ends at most four cycles of that domain's clock after the pin moves (three synchronizer stages and one cycle for the first to resolve). The minimum assertion of each reset is 100 ns, with both clocks running. This covers the synchronizers, the pipelines and the register handshake between the domains.
 
-After ``rst_n`` is released the engine clears its bitmap and context memories, which takes about 80 core cycles. ``STATUS.READY`` then reads 1. Until then ``dma_desc_ready``, ``dma_pay_tready`` and ``xport_cpl_ready`` are low.
+After ``rst_n`` is released the engine clears its bitmap and context memories in 64 core cycles. ``STATUS.READY`` reads 1 from at most 68 core cycles after ``rst_n`` rises, and ``dma_pay_tready`` and ``xport_cpl_ready`` rise at most 69 core cycles after it. Until then both are low, and so is ``dma_desc_ready``, which also waits for ``CTRL.START``.
 
 A core reset alone abandons all traffic and clears every log's configuration, sequence state and credits. Credits stand at zero, and every completion from a replica is accepted and dropped until software loads that replica's credit register. Software must load the credits only once the transport has discarded every incomplete work request of the engine and its payload, and has returned or discarded every completion. Payload is accepted and discarded until software sets ``CTRL.START``, so that software can flush the DMA first. The next payload beat after ``START`` is set begins a record.
 
@@ -81,7 +81,7 @@ bits        field       meaning
 127:48      reserved    must be 0
 ==========  ==========  ============================================================
 
-A descriptor with a reserved bit set sets ``STATUS.DESCRIPTOR`` when the reservation unit takes it, and is otherwise processed with its reserved bits ignored. ``dma_desc_ready`` is low until ``CTRL.START`` is set. The engine holds up to 128 descriptors that have not yet been taken by the reservation unit and by ingress.
+A descriptor with a reserved bit set sets ``STATUS.DESCRIPTOR`` when the reservation unit takes it, and is otherwise processed with its reserved bits ignored. ``dma_desc_ready`` is low until ``CTRL.START`` is set. The engine holds up to 128 descriptors that have not yet been taken by the reservation unit and by ingress. With no payload arriving, up to 132 descriptors are accepted: 128 held and four taken by ingress.
 
 Payload in
 ----------
@@ -98,7 +98,7 @@ port                        direction  description
 
 The payloads follow one another in descriptor order. Byte 0 of a payload is in lane 0 of its first beat. Every beat but the last has all 64 lanes valid. The last beat of a payload of n bytes holds k = n - 64 * (ceil(n / 64) - 1) bytes in lanes 0 to k-1, has ``tkeep`` equal to 2^k - 1, and has ``tlast`` set.
 
-A payload's first beat is accepted only after its descriptor has been accepted. A framing error is a ``tlast`` on a beat other than the last one that the descriptor's length gives, a missing ``tlast`` on that beat, or a ``tkeep`` that differs from the one above. It sets ``STATUS.FRAMING``, and ingress then discards at most one further beat and takes no more payload (``dma_pay_tready`` low) until a core reset. Records before the faulty one are completed normally. The faulty record and those after it are never reserved or written.
+A payload's first beat is accepted only after its descriptor has been accepted. A framing error is a ``tlast`` on a beat other than the last one that the descriptor's length gives, a missing ``tlast`` on that beat, or a ``tkeep`` that differs from the one above. It sets ``STATUS.FRAMING``, and ingress then discards at most one further beat, which it may take at any time before the core reset, and then takes no more payload (``dma_pay_tready`` low) until a core reset. Records before the faulty one are completed normally. The faulty record and those after it are never reserved or written.
 
 Work requests
 -------------
@@ -136,9 +136,9 @@ opcode      replica   identifier           length        address              im
 3 (marker)  r         0x8000 + 256 * log   0             BASE + 8             the log's committed sequence after the marker
 ==========  ========  ===================  ============  ===================  ==========================================
 
-The fetch-and-add adds its immediate to the 8-byte tail counter at ``BASE`` of replica 0 and returns the old value, whose low 32 bits are the record's offset. The slot is the record's sequence number modulo ``COMMIT_WINDOW``. A record write is issued to each replica in the log's mask, in replica order, and the writes of one record are issued before those of the next. A marker is issued to each replica in the mask in replica order after each advance of the log's committed sequence.
+The fetch-and-add adds its immediate to the 8-byte tail counter at ``BASE`` of replica 0 and returns the old value, whose low 32 bits are the record's offset. Fetch-and-adds are issued in descriptor order, so a log's offsets rise with its sequence numbers. Addresses are computed modulo 2^48. The slot is the record's sequence number modulo ``COMMIT_WINDOW``. A record write is issued to each replica in the log's mask, in replica order, and the writes of one record are issued before those of the next. A marker is issued to each replica in the mask in replica order after each advance of the log's committed sequence.
 
-Each work request takes one send credit of its replica. A replica's credits are the value loaded into its ``CREDIT`` register, less the work requests issued to it, plus the completions accepted from it since the load. A work request is issued only while its replica has at least the credits below.
+Each work request takes one send credit of its replica. A replica's credits are the value loaded into its ``CREDIT`` register, less the work requests issued to it, plus the completions accepted from it since the load. A work request is issued only while its replica has at least the credits below. Every replica in the mask of an enabled log must have its credits loaded, because a record write to a replica without credits holds every later record of every log behind it.
 
 ===============  =====================  =====================
 work request     A0                     A1
@@ -165,7 +165,7 @@ port                        direction  description
 ``xport_pay_tready``        in         accepted when valid
 ==========================  =========  =====================================
 
-Only record writes carry payload. Their payloads follow one another in the order of their work requests, and a payload may start before or after its work request is transferred. A record of n payload bytes is sent as n + 4 bytes: the payload, then the CRC-32C of the payload in lanes k to k+3 of the beat that holds the payload's last byte, least significant byte first, or in lanes 0 to 3 of an extra beat when the payload is a multiple of 64 bytes. ``tkeep`` marks exactly the record's bytes and lanes above them are 0.
+Only record writes carry payload. Their payloads follow one another in the order of their work requests, and a payload may start before or after its work request is transferred. At most the payload of two record writes (128 beats) leaves before their work requests are transferred. A record of n payload bytes is sent as n + 4 bytes: the payload, then the CRC-32C of the payload in lanes k to k+3 of the beat that holds the payload's last byte, least significant byte first, or in lanes 0 to 3 of an extra beat when the payload is a multiple of 64 bytes. ``tkeep`` marks exactly the record's bytes and lanes above them are 0.
 
 The CRC-32C uses the Castagnoli polynomial 0x1EDC6F41, reflected input and output, an initial value of 0xFFFFFFFF and a final inversion (check value of "123456789": 0xE3069283).
 
@@ -192,9 +192,9 @@ bits        field         meaning
 
 The transport returns exactly one completion for every work request, and completes the requests of one replica in the order in which they were issued. Completions of different replicas interleave freely.
 
-``xport_cpl_ready`` drops only while an acknowledgment waits for its bitmap memory, for a few cycles at a time. It never waits on the window, the host completion queue or the credits.
+``xport_cpl_ready`` drops only while an acknowledgment waits for its bitmap memory. While a completion waits, it is low for at most 4 consecutive cycles, or for at most 11 when logs fail in those cycles, because a commit scan of a log that has just failed is abandoned and the next scan can follow it at once. It never waits on the window, the host completion queue or the credits.
 
-Every accepted completion of a replica whose credits are loaded returns one credit. A successful record write sets the record's bit for its replica. A failed record write or marker sets no bit, marks the log failed, and causes one ``FAILED`` host completion for the log. A failed log never commits again until a core reset. A failed fetch-and-add rejects its append and marks the log failed when that append's rejection is issued, so records of the log reserved before it may still commit.
+Every accepted completion of a replica whose credits are loaded returns one credit. A successful record write sets the record's bit for its replica. A failed record write or marker sets no bit, marks the log failed, and causes one ``FAILED`` host completion for the log. A failed log never commits again until a core reset. When a failed record write or marker is transferred in core cycle T with no acknowledgment waiting ahead of it in the engine, a ``FAILED0`` or ``FAILED1`` read whose ``reg_req`` rises after cycle T + 3 shows the log failed, and a descriptor of the log accepted after cycle T + 3 is rejected with reason 3 unless the log is disabled. Acknowledgments waiting ahead of it add the cycles for which ``xport_cpl_ready`` can be low, so T + 3 becomes T + 7, or T + 14 when other logs fail in those cycles. A failed fetch-and-add rejects its append and marks the log failed when that append's rejection is issued, so records of the log reserved before it may still commit.
 
 Host completions
 ----------------
@@ -262,9 +262,27 @@ address                      name       access  description
 0x203 + 4 * log              COMMIT     RO      the log's committed sequence
 ===========================  =========  ======  ======================================================================
 
-Every core register but READY is 0 after a core reset. An access to any other address, a credit value below 3, a replica mask without bit 0, and a write to a log's ``BASE_LO``, ``BASE_HI`` or ``SIZE`` while the log is enabled end with ``reg_err`` and have no effect. A write to a read-only register ends with ``reg_err``.
+Every core register but READY is 0 after a core reset. Bits that the table does not name read 0 and are ignored when written, except that a ``CREDIT`` write takes the whole word as the credit value. An access to any other address, a credit value outside 3 to 255, a replica mask without bit 0, and a refused configuration write end with ``reg_err`` and have no effect. A write to a read-only register ends with ``reg_err``.
 
-A descriptor of a disabled log is rejected with reason 1. Appends of a failed log are rejected with reason 3.
+A replica's credits may be loaded only while none of its work requests is outstanding or waiting to be issued, as after a core reset. The counter is 8 bits wide, so a load with requests outstanding wraps it when their completions return.
+
+A log's configuration (``BASE_LO``, ``BASE_HI`` and ``SIZE``) stays fixed from the cycle in which the reservation unit takes each of its descriptors until that append is rejected or its record commits, so the fetch-and-add, the record writes and the markers of an append all use the same ``BASE``, mask and ``SIZE``. A write to one of these registers is refused while any of the following holds:
+
+- the log is enabled,
+- a record of the log has been reserved and has not committed,
+- a descriptor of any log that the reservation unit took before the last write to ``ENABLE0`` or ``ENABLE1`` has not yet been reserved or rejected.
+
+Such a write is accepted once the log is disabled, every descriptor accepted on ``dma_desc`` before the last write to ``ENABLE0`` or ``ENABLE1`` has had its reserved or rejected completion, and every record of the log that was reserved has had a committed completion with a larger value. Records of a failed log never commit, so a log that failed with records reserved keeps its configuration until a core reset.
+
+A descriptor of a disabled log is rejected with reason 1. A log whose ``BASE_HI`` has not been written since the core reset has mask 0, and its descriptors are rejected with reason 1 even while its ``ENABLE`` bit is set. Appends of a failed log are rejected with reason 3.
+
+Where several reasons for a rejection apply, the first in this list is reported:
+
+1. the log is disabled (reason 1) when the reservation unit takes the descriptor,
+2. the log has failed (reason 3) when the descriptor is taken,
+3. the fetch-and-add failed (reason 2),
+4. the log has failed since the descriptor was taken (reason 3),
+5. end of log (reason 0).
 
 Log overrun flag (A1)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -287,7 +305,7 @@ A ``STATUS`` read returns the flag in bit 2 as it stands when the read is decode
 
 A ``STATUS`` read whose ``reg_req`` rises after a ``REJECTED`` completion with reason 0 has been transferred on ``host_cpl`` returns bit 2 set, unless a write that clears it was acknowledged after the descriptor of that append was accepted on ``dma_desc``. A rejection retires before its completion reaches ``host_cpl`` and may wait in the host completion queue, so a completion that the host takes after a clearing write may belong to a rejection that the write has already cleared. A testbench that expects bit 2 to read 0 after a clear must therefore have no append waiting for its reserved or rejected completion between the clearing write and the read.
 
-An access that begins in the first ``mgmt_clk`` cycle after ``rst_n`` rises ends with ``reg_err``, ``reg_rdata`` 0 and no effect, like every core register access before ``STATUS.READY``. The first ``STATUS`` read after ``READY`` returns 0x1. An access that begins in the first ``mgmt_clk`` cycle after ``mgmt_rst_n`` rises is answered without error once the management side has left its reset, within 44 ``mgmt_clk`` cycles of ``reg_req``. A ``STATUS`` read then returns ``OVERRUN`` as it stood before the management reset, or set if a rejection for end of log retired during it, and a write of 1 to bit 2 clears it.
+An access that begins in the first ``mgmt_clk`` cycle after ``rst_n`` rises ends with ``reg_err``, ``reg_rdata`` 0 and no effect, like every core register access before ``STATUS.READY``. The first ``STATUS`` read after ``READY`` returns 0x1. An access whose ``reg_req`` rises k ``mgmt_clk`` cycles after ``mgmt_rst_n`` rises, for any k of 0 or more, is answered without error once the management side has left its reset, within 40 + max(0, 4 - k) ``mgmt_clk`` cycles of ``reg_req``, so within 44 cycles of the rise. A ``STATUS`` read then returns ``OVERRUN`` as it stood before the management reset, or set if a rejection for end of log retired during it, and a write of 1 to bit 2 clears it. If the reset abandoned an access to a core register, a new core register access can also wait for the rest of that access in the core.
 
 Requests that meet
 ------------------
@@ -298,8 +316,9 @@ case                                                        outcome
 acknowledgment and commit scan on one log's bitmap row      each is applied whole in turn; no acknowledgment is lost or applied to a cleared slot
 two acknowledgments on one replica's row                    both set their bits
 credit taken and returned in one cycle                      the count changes by the difference
-register write to a log's configuration while enabled       refused with ``reg_err``
-ENABLE written while the log's appends are in flight        appends already reserved proceed; the enable is read when each descriptor is taken
+configuration write while the log's appends are in flight   refused with ``reg_err`` under the rules of `Registers`_
+ENABLE written while the log's appends are in flight        appends already taken proceed on the configuration that they were taken with; the enable is read when each descriptor is taken
+ENABLE set for a log with mask 0                            its descriptors are rejected with reason 1, and no other log waits on it
 COMMIT read while the log commits                           either value, before or after the advance
 reset of one domain during a register access                the access ends with ``reg_err`` (core reset) or is abandoned (management reset)
 completion for a replica whose credits are not loaded       accepted and dropped

@@ -288,7 +288,7 @@ lce_reserve
 
 The reservation unit owns the 256-entry table, held in two 256x64 macros (``u_table0`` written by ingress, ``u_table1`` written with the fetch-and-add result), and 256 ``result_valid`` flops that are set when ``u_table1`` is written and cleared at retire. Entry i of the table belongs to the i-th descriptor modulo 256, counted from reset by both the pop and ingress. A pop needs the pop count minus the retire count to be below 256.
 
-At a pop of log L the unit reads ``log_enable`` and ``log_failed``. An enabled log that has not failed gets a context read for its base address and a fetch-and-add request (identifier ``0x00II`` with II the entry index). For a disabled log the unit writes status 1 into the entry at once, and for a failed log status 3. The fetch-and-add result from ``lce_cpl_decode`` has no ready, has priority on ``u_table1``, and writes status 0 with the offset, or status 2 if the completion failed.
+At a pop of log L the unit reads ``log_enable``, ``log_failed`` and bit 0 of the log's mask. An enabled log with replica 0 in its mask that has not failed gets a context read for its base address and a fetch-and-add request (identifier ``0x00II`` with II the entry index). For a disabled log the unit writes status 1 into the entry at once, and for a failed log status 3. A log whose mask lacks replica 0 has not had ``BASE_HI`` written since the core reset, and it is treated as disabled, because its records would otherwise be reserved, written nowhere and never scanned, and its full window would hold retire for every log. The fetch-and-add result from ``lce_cpl_decode`` has no ready, has priority on ``u_table1``, and writes status 0 with the offset, or status 2 if the completion failed.
 
 Entry i retires when ``result_valid[i]`` is set and ingress has finished record i (``ing_rec_cnt`` has passed i). The unit reads both table words, reads the context for base, size and committed sequence, and takes the log's outstanding count from ``lce_commit``. The decision is the first that applies in this list:
 
@@ -296,6 +296,8 @@ Entry i retires when ``result_valid[i]`` is set and ingress has finished record 
 2. A log that has failed since the pop rejects the append with reason 3.
 3. An offset + length + 4 above ``SIZE`` rejects the append for end of log (reason 0), with the returned offset as value.
 4. Otherwise the record needs an outstanding count below ``COMMIT_WINDOW``. Its sequence number is committed + outstanding, both sampled in the cycle of the context response, because a scan that completes while the retire waits changes both by the same amount, its slot is the sequence number modulo ``COMMIT_WINDOW``, ``assign_valid`` increments the outstanding count, and a ``RESERVED`` completion is sent with the offset.
+
+The unit also keeps the fence for configuration writes. A write to ``ENABLE0`` or ``ENABLE1`` (``enable_write`` from ``lce_commit``) loads ``fence_count`` with the pop count after that cycle, and ``config_fenced`` stays high until the retire count reaches it. Entries popped before that write may belong to a log that it disabled, and until they retire they still read that log's base, size and mask. A single fence serves every log, so a configuration write can wait for entries of other logs. The wait ends once the table retires past the entries popped before the last enable write.
 
 A retire transfers on the host completion channel and the writer's record FIFO in the same cycle, with the assignment if there is one. A retire that cannot go keeps its place, and no later entry passes it. The unit sustains one retire every four cycles. The output ``reject_end_of_log`` pulses for each end-of-log rejection. It is left unconnected at the top in A0, and in A1 it sets the overrun flag in ``lce_reg_bridge``.
 
@@ -382,6 +384,8 @@ The commit unit holds the three acknowledgment bitmaps (``u_bitmap0`` to ``u_bit
      - the slot at the pointer is acknowledged by every replica in the mask
 
 The 27 bits make 1,728 flops over 64 logs. The unit serves the per-log registers (``ENABLE0`` and ``ENABLE1``, ``FAILED0`` and ``FAILED1``, and ``BASE_LO``, ``BASE_HI``, ``SIZE`` and ``COMMIT`` of each log) on the core register bus, and refuses all of them with an error until ``sweep_done``. The acknowledgment and scan timing is given under `Commit pipeline`_.
+
+The fetch-and-add, the retire, each acknowledgment, each scan and each marker read the log's configuration again, so it must not change while an append of the log is between its pop and its commit or rejection. A write to ``BASE_LO``, ``BASE_HI`` or ``SIZE`` is refused while the log's ``enable`` is set, while its ``outstanding`` count is not zero, or while ``config_fenced`` from ``lce_reserve`` is high. The outstanding count covers a record from its assignment at retire to the update of its scan, and the fence covers the entries that were popped while the log was still enabled. A failed log is not scanned again, so a count left above zero refuses its configuration until a core reset.
 
 lce_wr_arb
 ~~~~~~~~~~
@@ -582,7 +586,7 @@ With nothing else in flight, the last needed acknowledgment accepted on ``xport_
 
 A log's pointer advances at most once in any three cycles, because a scan holds all four ports for three cycles and the next scan starts after its write at the earliest.
 
-Under load the scanner is shared. A scan of a log with m replicas in its mask occupies the scanner for 5 + m cycles when its markers and completion leave at once: the three scan cycles, one cycle per marker, one cycle to load the completion, and one cycle by which an acknowledgment write in flight can delay the next start. This is 8 cycles at three replicas. A log whose scan becomes pending waits first for the scan in progress, which can be its own previous advance, to free the scanner (at most 7 cycles after the cycle in which the log's own scan would have started), and then for at most one scan of each other pending log in round-robin order. With N logs pending, each with three replicas, the first marker of the log is therefore valid on ``xport_wr`` at most 9 + 7 + 8 (N - 1) = 8 N + 8 cycles after its last needed acknowledgment, which is 40 cycles at N = 4. Each cycle in which ``xport_wr_ready`` is low, a replica of a waiting marker has no credit, or the host queue does not take a completion adds one cycle to this bound.
+Under load the scanner is shared. A scan of a log with m replicas in its mask occupies the scanner for 5 + m cycles when its markers and completion leave at once: the three scan cycles, one cycle per marker, one cycle to load the completion, and one cycle by which an acknowledgment write in flight can delay the next start. This is 8 cycles at three replicas. A log whose scan becomes pending waits first for the scan in progress, which can be its own previous advance, to free the scanner (at most 7 cycles after the cycle in which the log's own scan would have started), and then for at most one scan of each other pending log in round-robin order. With N logs pending, each with three replicas, the first marker of the log is therefore valid on ``xport_wr`` at most 9 + 7 + 8 (N - 1) = 8 N + 8 cycles after its last needed acknowledgment, which is 40 cycles at N = 4. Each cycle in which ``xport_wr_ready`` is low, a replica of a waiting marker has no credit, or the host queue does not take a waiting commit completion adds one cycle to this bound. A cycle in which the host queue takes a retire completion while a commit completion waits counts as one of these, because it delays the next scan.
 
 Failed requests
 ---------------
