@@ -59,6 +59,16 @@ proc marker_nets {report skip_type} {
     return $result
 }
 
+# Supply nets are drawn by the grid stages and never routed here. A marker between a signal net and a
+# supply net is mended by routing the signal net alone (run R43: an M6 spacing of a clock net to VDD).
+read_db $::env(LCE_INPUT)
+set supply_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        lappend supply_nets [$net getName]
+    }
+}
+
 set nets {}
 if {$hold_others} {
     set stream [open $::env(LCE_NETS)]
@@ -67,7 +77,7 @@ if {$hold_others} {
 } else {
     foreach marker [marker_nets $reports/5_2_route_drc.rpt Lef58Enclosure] {
         foreach net $marker {
-            if {$net ni $nets} {
+            if {$net ni $nets && $net ni $supply_nets} {
                 lappend nets $net
             }
         }
@@ -250,7 +260,7 @@ close $out
         continue
     }
     foreach net $touching {
-        if {$net ni $nets} {
+        if {$net ni $nets && $net ni $supply_nets} {
             lappend nets $net
         }
     }
