@@ -92,12 +92,12 @@ if {$clean} {
 # rounds of route and check
 # The scratch route holds the other nets as special wiring, against which the router does not check
 # every rule (run R21: an M3 corner spacing to a held net). Each round's result is checked by the
-# router's own check within 5 um of each routed net's pins. Where a marker touches a routed net, the
-# other nets of the marker are routed again with them in the next round. With LCE_NETS, the next round
-# starts from this round's result, gets a routing blockage over each such marker, widened by 40 nm, on
-# the marker's layer, and routes again only the listed nets of the markers.
+# router's own check within 5 um of each routed net's pins. The next round starts from this round's
+# result, gets a routing blockage over each marker that touches a routed net, widened by 40 nm, on the
+# marker's layer, and routes again only the routed nets of those markers. Routing the other nets of a
+# marker too did not converge (run R43: each round moved the corner spacings to further held nets).
 set input $::env(LCE_INPUT)
-set rounds [expr {$hold_others ? 6 : 4}]
+set rounds 6
 set blockage_file $work/blockages.txt
 close [open $blockage_file w]
 # With LCE_NETS, a kept pin via whose M2 pad lies in a corner-spacing marker gets back, in the next round,
@@ -222,7 +222,7 @@ close $out
             }
             close $stream
         }
-        if {$hold_others && !$patched} {
+        if {!$patched} {
             lassign $box x1 y1 x2 y2
             set stream [open $blockage_file a]
             puts $stream "$layer [expr {$x1 - 40}] [expr {$y1 - 40}] [expr {$x2 + 40}] [expr {$y2 + 40}]"
@@ -245,25 +245,16 @@ close $out
         set clean 1
         break
     }
-    if {$hold_others} {
-        # The next round starts from this one and routes again only the listed nets of the markers;
-        # the other listed nets keep this round's wiring.
-        set again {}
-        foreach net $touching {
-            if {$net in $nets} {
-                lappend again $net
-            }
-        }
-        puts "round $round: $blocked routing blockages, [llength $again] nets to route again"
-        set nets $again
-        set input $routed
-        continue
-    }
+    # the routed nets outside the markers keep this round's wiring
+    set again {}
     foreach net $touching {
-        if {$net ni $nets && $net ni $supply_nets} {
-            lappend nets $net
+        if {$net in $nets} {
+            lappend again $net
         }
     }
+    puts "round $round: $blocked routing blockages, [llength $again] nets to route again"
+    set nets $again
+    set input $routed
 }
 # The metal-only respin keeps the round with the fewest markers, with its check, for sign-off to judge; the
 # repair of a full route stops.
