@@ -72,7 +72,7 @@
       "+test=mgmt_reset",
       "+test=resets +seed=3",
       "+test=latency",
-      "+test=regs"
+      "+test=regs +then=config_mask,config_base,config_unset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1002,7 +1002,7 @@ The testbench is a self-checking top-level bench of ``lce``, written from *Enkhu
    * - ``test=latency``
      - the nine-cycle rule and the every-third-cycle rule as assertions, and the model counterexamples: a retire waiting on the host queue while its oldest record commits, acknowledgments alternating between replicas across four logs with a bound on each marker, a whole-window advance, and a failed marker behind a waiting commit completion
    * - ``test=regs``
-     - register map, reset values, read-only and error cases
+     - register map, reset values, read-only and error cases, then ``config_mask``, ``config_base`` and ``config_unset``: a wider mask and a new ``BASE`` written to a disabled log with appends in flight, both refused and then taken at rest, and a log enabled with mask 0 beside a log of three replicas
 
 A1 is verified by the same bench with an A1 patch, applied to a copy of the bench together with the A1 RTL. The patch adds the A1 rule to the reference model and tests of the credit thresholds and of ``STATUS.OVERRUN`` with its reset effects. The A1 layout is held to two references. The sign-off's RTL comparison proves it against the A1 RTL. Its netlist equivalence check holds it to the A1 netlist, which ``make a1-netlist`` writes: the synthesized A0 netlist with the A1 change added as new cells by the same query that rewires the layout (``flow/a1_rewire.tcl`` with ``LCE_NETLIST``). A synthesis of the A1 RTL with the A0 script (``make a1-synth``) is not used for that check: it maps the rest of the design differently (63,351 cells against A0's 63,892), and against it the next states of 119 CRC registers stayed undecided (run R26).
 
@@ -1011,4 +1011,4 @@ The message protocol and the commit pipeline are model-checked in Murphi, at the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3ad9918, after the round-robin commit scan. A later RTL change needs a reason from a report, a review or a failing test, and its commit message names that reason. A1 changes the function, so it is an RTL patch on the frozen RTL together with a layout script on the routed A0 database. The patched RTL is the reference of A1. The A1 netlist must be proved equivalent to it, and the bench must test the new behaviour on it. The patch changes only ``lce``, ``lce_reg_bridge``, ``lce_wr_arb`` and the lint waivers, and adds no logic beyond the spare-gate plan under `A1 trace`_.
+The RTL is frozen at commit 9185f03. A later RTL change needs a reason from a report, a review or a failing test, and its commit message names that reason. The freeze was first at commit 3ad9918, and 9185f03 fixes a log's configuration while its appends are in flight, for the failing runs ``config_mask``, ``config_base`` and ``config_unset``. A1 changes the function, so it is an RTL patch on the frozen RTL together with a layout script on the routed A0 database. The patched RTL is the reference of A1. The A1 netlist must be proved equivalent to it, and the bench must test the new behaviour on it. The patch changes only ``lce``, ``lce_reg_bridge``, ``lce_wr_arb`` and the lint waivers, and adds no logic beyond the spare-gate plan under `A1 trace`_.

@@ -28,6 +28,11 @@ package lce_ref_pkg;
   localparam int RESOLVED = 4;
   localparam int VOID = 5;
 
+  // outcomes of a write to BASE_LO, BASE_HI or SIZE
+  localparam int CONFIG_ACCEPTED = 0;
+  localparam int CONFIG_REFUSED = 1;
+  localparam int CONFIG_EITHER = 2;
+
   function automatic bit [31:0] crc32c(input byte unsigned data[]);
     bit [31:0] crc = 32'hFFFF_FFFF;
     foreach (data[i]) begin
@@ -78,6 +83,7 @@ package lce_ref_pkg;
     bit [31:0] value;
     int seq;
     bit [15:0] faa_id;
+    bit [47:0] base;
 
     function new(int log, int length, bit [15:0] tag);
       this.log = log;
@@ -194,6 +200,7 @@ package lce_ref_pkg;
     int loaded[REPLICAS];
     int outstanding[REPLICAS];
     int descriptors;
+    int enable_fence;
 
     lce_append host_q[$];
     lce_append take_q[$];
@@ -203,6 +210,8 @@ package lce_ref_pkg;
     int pay_beat;
 
     bit [2:0] acks[longint];
+    bit [47:0] record_base[longint];
+    bit [47:0] group_address[LOGS];
     int prefix[LOGS];
     int limit[LOGS];
     int committed[LOGS];
@@ -263,7 +272,9 @@ package lce_ref_pkg;
       write_q.delete();
       pay_q.delete();
       pay_beat = 0;
+      enable_fence = descriptors;
       acks.delete();
+      record_base.delete();
       groups.delete();
       failures_due.delete();
       failures_optional.delete();
@@ -303,6 +314,22 @@ package lce_ref_pkg;
     function void set_enable(int log, bit on);
       enabled[log] = on;
       disabling[log] = 0;
+      enable_fence = descriptors;
+    endfunction
+
+    // The host sees retires and commits late, so between a certain refusal and a certain acceptance of a
+    // configuration write there is a span in which the engine may do either.
+    function int config_outcome(int log, int field, bit [31:0] data);
+      if (field == 3 || (field == 1 && !data[16])) return CONFIG_REFUSED;
+      if (enabled[log] || disabling[log] || reserved_seen[log] > prefix[log]) return CONFIG_REFUSED;
+      if (host_q.size() > 0 && host_q[0].index < enable_fence) return CONFIG_EITHER;
+      if (failed[log] || host_committed[log] < next_seq[log]) return CONFIG_EITHER;
+      return CONFIG_ACCEPTED;
+    endfunction
+
+    function string config_state(int log);
+      return $sformatf("enabled %0d, %0d reserved, %0d acknowledged, %0d commit completions, %0d descriptors waiting",
+                       enabled[log], reserved_seen[log], prefix[log], host_committed[log], host_q.size());
     endfunction
 
     function void load_credits(int replica, int count);
@@ -344,7 +371,7 @@ package lce_ref_pkg;
       end else if (disabling[append.log]) begin
         append.state = TAKE_EITHER;
         append.either_reason = REASON_DISABLED;
-      end else if (!enabled[append.log]) begin
+      end else if (!enabled[append.log] || !mask[append.log][0]) begin
         append.state = TAKE_NONE;
         append.kind = KIND_REJECTED;
         append.reason = REASON_DISABLED;
@@ -397,6 +424,7 @@ package lce_ref_pkg;
           error($sformatf("fetch-and-add identifier 0x%04h reused while outstanding", request.id));
       if (append.state != VOID) append.state = FAA_ISSUED;
       append.faa_id = request.id;
+      append.base = request.address;
       faa_q.push_back(append);
       return append;
     endfunction
@@ -439,6 +467,7 @@ package lce_ref_pkg;
         append.reason = 0;
         append.value = offset;
         append.seq = next_seq[append.log]++;
+        record_base[key(append.log, append.seq)] = append.base;
         for (int r = 0; r < REPLICAS; r++)
           if (mask[append.log][r]) begin
             write = new;
@@ -467,12 +496,12 @@ package lce_ref_pkg;
         else if (slot == append.seq % 128) window = 128;
       end
       if (request.replica != write.replica || request.id != 16'(16'h4000 + 256 * append.log + append.seq % window_or_largest())
-          || request.immediate != 32'(append.seq) || request.address != base[append.log] + 48'd64 + 48'(append.value)
+          || request.immediate != 32'(append.seq) || request.address != append.base + 48'd64 + 48'(append.value)
           || request.length != append.record_length())
-        error($sformatf("record write replica %0d id 0x%04h address 0x%012h sequence %0d, expected replica %0d id 0x%04h address 0x%012h sequence %0d (log %0d)",
+        error($sformatf("record write replica %0d id 0x%04h address 0x%012h sequence %0d, expected replica %0d id 0x%04h address 0x%012h sequence %0d (log %0d, fetch-and-add at 0x%012h)",
                         request.replica, request.id, request.address, request.immediate, write.replica,
                         16'h4000 + 256 * append.log + append.seq % window_or_largest(),
-                        base[append.log] + 48'd64 + 48'(append.value), append.seq, append.log));
+                        append.base + 48'd64 + 48'(append.value), append.seq, append.log, append.base));
       if (append.seq - prefix[append.log] >= window_or_largest())
         error($sformatf("log %0d writes sequence %0d with only %0d acknowledged, beyond the window of %0d",
                         append.log, append.seq, prefix[append.log], window_or_largest()));
@@ -502,9 +531,18 @@ package lce_ref_pkg;
         if (int'(request.immediate) > limit[log])
           error($sformatf("log %0d commits %0d with records acknowledged to %0d only%s", log, request.immediate,
                           limit[log], failed[log] ? " before it failed" : ""));
+        for (int number = committed[log]; number < int'(request.immediate); number++)
+          if (record_base.exists(key(log, number))) begin
+            if (record_base[key(log, number)] + 48'd8 != request.address)
+              error($sformatf("log %0d marker of %0d at 0x%012h, but sequence %0d took its offset at 0x%012h", log,
+                              request.immediate, request.address, number, record_base[key(log, number)]));
+            record_base.delete(key(log, number));
+          end
         group_value[log] = request.immediate;
-      end else if (int'(request.immediate) != group_value[log]) begin
-        error($sformatf("log %0d marker value %0d in the group of %0d", log, request.immediate, group_value[log]));
+        group_address[log] = request.address;
+      end else if (int'(request.immediate) != group_value[log] || request.address != group_address[log]) begin
+        error($sformatf("log %0d marker value %0d at 0x%012h in the group of %0d at 0x%012h", log, request.immediate,
+                        request.address, group_value[log], group_address[log]));
       end
       if (request.replica != expected)
         error($sformatf("log %0d marker to replica %0d, expected replica %0d of %s", log, request.replica, expected,

@@ -16,7 +16,11 @@ module lce_tb;
   // the clear writes each of the 64 context rows, so the ports cannot open sooner
   localparam int CLEAR_MIN = 60;
   localparam int CLEAR_MAX = 200;
-  localparam int CPL_READY_LOW_MAX = 8;
+  localparam int CPL_READY_LOW_MAX = 4;
+  localparam int CPL_READY_LOW_FAILING_MAX = 11;
+  // a longer wait is allowed when it starts within 14 cycles of a completion with the error bit, since a failed
+  // write or marker transferred in cycle T has failed its log by T + 14
+  localparam int FAILURE_CYCLES = 14;
   localparam int REG_MGMT_CYCLES = 3;
   localparam int REG_CORE_CYCLES = 40;
   localparam int MARKER_LATENCY = 9;
@@ -25,6 +29,8 @@ module lce_tb;
   localparam real RESET_NS = 100.0;
 
   string test;
+  string next_tests;
+  string test_names[$];
   int seed;
   real period_ns;
   longint cycle;
@@ -124,6 +130,7 @@ module lce_tb;
 
   task automatic finish_run();
     take_model_errors();
+    $display("xport_cpl_ready low for at most %0d cycles with a completion waiting", cpl_ready_low_worst);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
     $finish;
@@ -210,6 +217,8 @@ module lce_tb;
   bit pay_ready_seen;
   bit engine_up;
   int cpl_ready_low;
+  int cpl_ready_low_worst;
+  longint failure_seen;
   int mgmt_low;
   bit ack_last;
 
@@ -425,6 +434,7 @@ module lce_tb;
     if (!cpl_taken) return;
     if (inputs_closed) fail("transport completion accepted while the core is in reset");
     if (request.error) pause_until[request.replica] = cycle + 50;
+    if (xport_cpl_data[18]) failure_seen = cycle;
     last_completion[request.replica] = cycle;
     if (request.stale) return;
     model.return_credit(request.replica);
@@ -658,9 +668,13 @@ module lce_tb;
       fail($sformatf("output valid after the core reset: work request %0d payload %0d host %0d", xport_wr_valid,
                      xport_pay_tvalid, host_cpl_valid));
     if (engine_up) begin
-      cpl_ready_low = xport_cpl_ready ? 0 : cpl_ready_low + 1;
-      if (cpl_ready_low == CPL_READY_LOW_MAX + 1)
-        fail($sformatf("xport_cpl_ready low for more than %0d cycles", CPL_READY_LOW_MAX));
+      cpl_ready_low = xport_cpl_valid && !xport_cpl_ready ? cpl_ready_low + 1 : 0;
+      if (cpl_ready_low > cpl_ready_low_worst) cpl_ready_low_worst = cpl_ready_low;
+      if (cpl_ready_low == CPL_READY_LOW_FAILING_MAX + 1)
+        fail($sformatf("xport_cpl_ready low for more than %0d cycles with a completion waiting", CPL_READY_LOW_FAILING_MAX));
+      if (cpl_ready_low == CPL_READY_LOW_MAX + 1 && cycle - cpl_ready_low >= failure_seen + FAILURE_CYCLES)
+        fail($sformatf("xport_cpl_ready low for more than %0d cycles with a completion waiting and no log failing",
+                       CPL_READY_LOW_MAX));
     end
     if (since_fall >= RESET_SETTLE && rst_n && !abandoning) begin
       if ($isunknown({dma_desc_ready, dma_pay_tready, xport_wr_valid, xport_pay_tvalid, xport_cpl_ready, host_cpl_valid}))
@@ -832,6 +846,38 @@ module lce_tb;
     reg_write(log_reg(log, 0), base[31:0]);
     reg_write(log_reg(log, 1), {13'h0, mask, base[47:32]});
     reg_write(log_reg(log, 2), size);
+    model.configure(log, base, size, mask);
+  endtask
+
+  // a write that the model cannot decide may go either way, and the model follows what the engine did
+  task automatic config_write(int log, int field, bit [31:0] data);
+    string fields[4] = '{"BASE_LO", "BASE_HI", "SIZE", "COMMIT"};
+    int expected = model.config_outcome(log, field, data);
+    string state = model.config_state(log);
+    int outcome;
+    bit [31:0] value;
+    bit error;
+    bit done;
+    bit [47:0] base = model.base[log];
+    bit [31:0] size = model.size[log];
+    bit [2:0] mask = model.mask[log];
+    reg_access(1, log_reg(log, field), data, 0, value, error, done);
+    outcome = model.config_outcome(log, field, data);
+    if (outcome != expected) outcome = CONFIG_EITHER;
+    if (!done) begin
+      fail($sformatf("write to %s of log %0d abandoned", fields[field], log));
+      return;
+    end
+    if (outcome == CONFIG_REFUSED && !error)
+      fail($sformatf("write of 0x%08h to %s of log %0d taken, expected reg_err (%s)", data, fields[field], log, state));
+    if (outcome == CONFIG_ACCEPTED && error)
+      fail($sformatf("write of 0x%08h to %s of log %0d ends with reg_err (%s)", data, fields[field], log, state));
+    if (error) return;
+    case (field)
+      0: base[31:0] = data;
+      1: {mask, base[47:32]} = data[18:0];
+      default: size = data;
+    endcase
     model.configure(log, base, size, mask);
   endtask
 
@@ -2169,33 +2215,174 @@ module lce_tb;
     check_at_rest();
   endtask
 
-  // run
+  // configuration against appends in flight
 
-  initial begin
-    model = new;
-    cycle = 0;
-    mgmt_cycle = 0;
-    errors = 0;
-    rst_n = 0;
-    mgmt_rst_n = 0;
-    scan_mode = 0;
-    scan_en = 0;
-    scan_in = 0;
-    dma_desc_valid = 0;
-    dma_desc_data = 0;
-    dma_pay_tvalid = 0;
-    dma_pay_tdata = 0;
-    dma_pay_tkeep = 0;
-    dma_pay_tlast = 0;
-    xport_wr_ready = 0;
-    xport_pay_tready = 0;
-    xport_cpl_valid = 0;
-    xport_cpl_data = 0;
-    host_cpl_ready = 0;
-    reg_req = 0;
-    reg_we = 0;
-    reg_addr = 0;
-    reg_wdata = 0;
+  task automatic wait_reserved(int log, int count, int limit);
+    for (int waited = 0; model.reserved_seen[log] < count && waited < limit; waited++) @(posedge clk);
+    if (model.reserved_seen[log] < count)
+      fail($sformatf("log %0d has %0d reserved completions of %0d after %0d cycles", log, model.reserved_seen[log], count, limit));
+  endtask
+
+  task automatic wait_committed(string check, int log, int count, int limit);
+    for (int waited = 0; model.host_committed[log] < count && waited < limit; waited++) @(posedge clk);
+    if (model.host_committed[log] < count)
+      fail($sformatf("check %s: log %0d commits %0d of %0d records in %0d cycles", check, log, model.host_committed[log],
+                     count, limit));
+  endtask
+
+  task automatic test_config_mask();
+    bit [47:0] base = log_base(9);
+    set_traffic(100, 0, 10, 10);
+    power_up();
+    set_log(9, base, 32'hFFFF_FFFF, 3'b001);
+    set_log(40, log_base(40), 32'hFFFF_FFFF, 3'b111);
+    log_list = '{9, 40};
+    set_enables(64'h1 << 9 | 64'h1 << 40);
+    load_credits(255, 255, 255);
+    start_engine();
+
+    // four records of log 9 held at replica 0
+    // the payload waits for the fetch-and-adds, since a held write at replica 0 would also hold them
+    pay_stop = 1;
+    repeat (4) void'(append(9, 64));
+    wait_faa_settled(3000);
+    hold_write[0] = 1;
+    pay_stop = 0;
+    wait_requests(0, 4, 3000);
+    wait_reserved(9, 4, 3000);
+
+    // a wider mask is refused while they are in flight
+    set_enables(64'h1 << 40);
+    config_write(9, 1, {13'h0, 3'b011, base[47:32]});
+    config_write(9, 1, {13'h0, 3'b111, base[47:32]});
+    reg_expect(log_reg(9, 1), {13'h0, 3'b001, base[47:32]});
+    hold_write[0] = 0;
+    wait_committed("config_mask", 9, 4, 2000);
+    reg_expect(log_reg(9, 3), 4);
+
+    // more than a window of log 9 beside a log of three replicas
+    set_enables(64'h1 << 9 | 64'h1 << 40);
+    repeat (WINDOW + 4) void'(append(9, 4));
+    repeat (10) void'(append(40, 64));
+    drain(20000);
+    if (model.host_committed[9] != WINDOW + 8 || model.host_committed[40] != 10)
+      fail($sformatf("check config_mask: logs 9 and 40 commit %0d and %0d records, expected %0d and 10",
+                     model.host_committed[9], model.host_committed[40], WINDOW + 8));
+    check_at_rest();
+
+    // at rest the mask is taken
+    set_enables(64'h1 << 40);
+    config_write(9, 1, {13'h0, 3'b111, base[47:32]});
+    if (model.mask[9] != 3'b111) fail("check config_mask: BASE_HI of log 9 refused with the log at rest");
+    set_enables(64'h1 << 9 | 64'h1 << 40);
+    repeat (20) void'(append(9, small_length()));
+    drain(20000);
+    check_at_rest();
+    $display("check config_mask: log 9 commits %0d records, its mask widened only at rest", model.host_committed[9]);
+  endtask
+
+  task automatic test_config_base();
+    bit [47:0] first = 48'h1_0000_0000;
+    bit [47:0] second = 48'h2_0000_0000;
+    int reserved;
+    set_traffic(100, 0, 10, 10);
+    power_up();
+    set_log(7, first, 32'hFFFF_FFFF, 3'b111);
+    log_list = '{7};
+    set_enables(64'h1 << 7);
+    load_credits(255, 3, 255);
+    start_engine();
+    tail[first] = 0;
+    tail[second] = 0;
+
+    // replica 1 runs out of credits, and the last records wait for retire after their fetch-and-adds
+    hold[1] = 1;
+    repeat (8) void'(append(7, 64));
+    wait_faa_settled(3000);
+    wait_cycles(300);
+    reserved = model.reserved_seen[7];
+    $display("config_base: %0d of 8 appends reserved with replica 1 held", reserved);
+    if (reserved == 0 || reserved == 8)
+      fail($sformatf("check config_base: %0d of 8 appends reserved with replica 1 held, expected some held after their fetch-and-adds",
+                     reserved));
+
+    // a new BASE is refused while they wait
+    set_enables(0);
+    config_write(7, 0, second[31:0]);
+    config_write(7, 1, {13'h0, 3'b111, second[47:32]});
+    reg_expect(log_reg(7, 0), first[31:0]);
+    reg_expect(log_reg(7, 1), {13'h0, 3'b111, first[47:32]});
+    set_enables(64'h1 << 7);
+    repeat (8) void'(append(7, 64));
+    wait_faa_settled(3000);
+    hold[1] = 0;
+    drain(20000);
+    check_at_rest();
+
+    // at rest it moves, and the next records follow it
+    set_enables(0);
+    config_write(7, 0, second[31:0]);
+    config_write(7, 1, {13'h0, 3'b111, second[47:32]});
+    if (model.base[7] != second) fail($sformatf("check config_base: BASE of log 7 stays 0x%012h at rest", model.base[7]));
+    set_enables(64'h1 << 7);
+    repeat (8) void'(append(7, 64));
+    drain(20000);
+    check_at_rest();
+    $display("check config_base: log 7 commits %0d records, its BASE moved only at rest", model.host_committed[7]);
+  endtask
+
+  task automatic test_config_unset();
+    bit [47:0] base = log_base(21);
+    int rejected = 0;
+    set_traffic(100, 0, 10, 10);
+    power_up();
+
+    // log 21 enabled with no BASE_HI write, so its mask stays 0
+    reg_write(log_reg(21, 0), base[31:0]);
+    reg_write(log_reg(21, 2), 32'hFFFF_FFFF);
+    model.configure(21, {16'h0, base[31:0]}, 32'hFFFF_FFFF, 3'b000);
+    reg_expect(log_reg(21, 1), 0);
+    set_log(50, log_base(50), 32'hFFFF_FFFF, 3'b111);
+    log_list = '{21, 50};
+    set_enables(64'h1 << 21 | 64'h1 << 50);
+    load_credits(255, 255, 255);
+    start_engine();
+
+    // rejected as disabled, with log 50 going on behind it
+    host_log = 21;
+    host_kind.delete();
+    host_reason.delete();
+    host_value.delete();
+    repeat (WINDOW + 1) void'(append(21, small_length()));
+    repeat (10) void'(append(50, small_length()));
+    drain(20000);
+    foreach (host_kind[i]) if (host_kind[i] == KIND_REJECTED && host_reason[i] == REASON_DISABLED) rejected++;
+    if (rejected != WINDOW + 1 || host_kind.size() != WINDOW + 1 || faas_of[21] != 0 || writes_of[21] != 0)
+      fail($sformatf("check config_unset: log 21 with mask 0 has %0d of %0d appends rejected as disabled, %0d completions, %0d fetch-and-adds and %0d record writes",
+                     rejected, WINDOW + 1, host_kind.size(), faas_of[21], writes_of[21]));
+    if (model.host_committed[50] != 10)
+      fail($sformatf("check config_unset: log 50 commits %0d of 10 records beside log 21", model.host_committed[50]));
+    check_at_rest();
+
+    // once BASE_HI is written, log 21 reserves and commits
+    set_enables(64'h1 << 50);
+    config_write(21, 1, {13'h0, 3'b001, base[47:32]});
+    if (model.mask[21] != 3'b001) fail("check config_unset: BASE_HI of log 21 refused with the log disabled");
+    set_enables(64'h1 << 21 | 64'h1 << 50);
+    repeat (20) void'(append(21, small_length()));
+    repeat (5) void'(append(50, small_length()));
+    drain(20000);
+    if (model.host_committed[21] != 20)
+      fail($sformatf("check config_unset: log 21 commits %0d of 20 records after its BASE_HI write", model.host_committed[21]));
+    host_log = -1;
+    check_at_rest();
+    $display("check config_unset: %0d appends of log 21 rejected at mask 0, then %0d committed", rejected,
+             model.host_committed[21]);
+  endtask
+
+  // bench state and test choice
+
+  function automatic void clear_bench();
     pay_hold = 0;
     pay_stop = 0;
     host_hold = 0;
@@ -2266,20 +2453,21 @@ module lce_tb;
       writes_of[log] = 0;
       markers_of[log] = 0;
       faas_of[log] = 0;
+      commit_worst_of[log] = 0;
+      commit_stalled_of[log] = 0;
+      failed_rejects[log] = 0;
     end
+    tail.delete();
+    seq_replica.delete();
+    seq_value.delete();
+    host_kind.delete();
+    host_reason.delete();
+    host_value.delete();
     set_traffic(100, 0, 10, 10);
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
-    fork
-      begin
-        #(600_000.0);
-        fail("watchdog: the run takes over 600 us of simulated time");
-        finish_run();
-      end
-    join_none
-    case (test)
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "mixed": test_mixed();
       "crc": test_crc();
@@ -2291,8 +2479,78 @@ module lce_tb;
       "resets": test_resets();
       "latency": test_latency();
       "regs": test_regs();
-      default: fail({"no test named ", test});
+      "config_mask": test_config_mask();
+      "config_base": test_config_base();
+      "config_unset": test_config_unset();
+      default: fail({"no test named ", name});
     endcase
+  endtask
+
+  // run
+
+  initial begin
+    model = new;
+    cycle = 0;
+    mgmt_cycle = 0;
+    errors = 0;
+    rst_n = 0;
+    mgmt_rst_n = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    dma_desc_valid = 0;
+    dma_desc_data = 0;
+    dma_pay_tvalid = 0;
+    dma_pay_tdata = 0;
+    dma_pay_tkeep = 0;
+    dma_pay_tlast = 0;
+    xport_wr_ready = 0;
+    xport_pay_tready = 0;
+    xport_cpl_valid = 0;
+    xport_cpl_data = 0;
+    host_cpl_ready = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    clear_bench();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    fork
+      begin
+        #(600_000.0);
+        fail("watchdog: the run takes over 600 us of simulated time");
+        finish_run();
+      end
+    join_none
+
+    // +then=NAME,NAME runs further tests after the first, each from both resets and a new model
+    // run_test has a single caller, since each caller gets its own inlined copy of every test
+    test_names.push_back(test);
+    if ($value$plusargs("then=%s", next_tests)) begin
+      next_tests = {next_tests, ","};
+      for (int first = 0, last = 0; last < next_tests.len(); last++)
+        if (next_tests[last] == ",") begin
+          test_names.push_back(next_tests.substr(first, last - 1));
+          first = last + 1;
+        end
+    end
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        wait_cycles(20);
+        take_model_errors();
+        rst_n = 0;
+        mgmt_rst_n = 0;
+        wait_cycles(2 * RESET_SETTLE);
+        model = new;
+        clear_bench();
+        scan_mode = 0;
+        test = test_names[i];
+      end
+      run_test(test);
+    end
     wait_cycles(20);
     finish_run();
   end

@@ -1,6 +1,6 @@
 --- a/tb/lce_ref.sv
 +++ b/tb/lce_ref.sv
-@@ -312,8 +312,9 @@
+@@ -339,8 +339,9 @@
  
      // credits
  
@@ -24,15 +24,7 @@
  
    // a reset acts this many cycles after its pin, through the synchronizer and the port registers
    localparam int RESET_SETTLE = 8;
-@@ -25,6 +29,7 @@
-   localparam real RESET_NS = 100.0;
- 
-   string test;
-+  string next_test;
-   int seed;
-   real period_ns;
-   longint cycle;
-@@ -256,10 +261,19 @@
+@@ -258,10 +262,19 @@
    longint writes_of[LOGS];
    longint markers_of[LOGS];
    longint faas_of[LOGS];
@@ -52,7 +44,7 @@
    real reg_done_time;
  
    // transport
-@@ -328,12 +342,14 @@
+@@ -330,12 +343,14 @@
            if (request.write != null) begin
              request.log = request.write.record.log;
              writes_of[request.log]++;
@@ -67,7 +59,7 @@
            request.error = rule_match(OP_MARKER, request.log, request.immediate, request.replica);
            if (third_rule && int'(request.immediate) != marker_last[request.log]) begin
              if (cycle - marker_change[request.log] < 3)
-@@ -488,11 +504,21 @@
+@@ -490,11 +505,21 @@
    // while the host is held, host_credit completions may still be taken
    function automatic void watch_host();
      bit taken = host_cpl_valid && host_cpl_ready;
@@ -89,7 +81,7 @@
      if (int'(host_cpl_data[11:6]) == host_log) begin
        host_kind.push_back(int'(host_cpl_data[3:0]));
        host_reason.push_back(int'(host_cpl_data[5:4]));
-@@ -510,6 +536,7 @@
+@@ -512,6 +537,7 @@
      pay_list.push_back(desc_now);
      pay_junk.push_back(abandoning);
      if (!abandoning) model.on_descriptor(desc_now);
@@ -97,7 +89,7 @@
    endfunction
  
    function automatic void drive_descriptor();
-@@ -750,6 +777,7 @@
+@@ -752,6 +778,7 @@
        #1.0;
      end
      reg_req = 1;
@@ -105,38 +97,12 @@
      reg_we = write;
      reg_addr = address;
      reg_wdata = data;
-@@ -2169,33 +2197,290 @@
-     check_at_rest();
+@@ -2368,6 +2395,287 @@
+              model.host_committed[21]);
    endtask
  
--  // run
 +  // A1 send credits
- 
--  initial begin
--    model = new;
--    cycle = 0;
--    mgmt_cycle = 0;
--    errors = 0;
--    rst_n = 0;
--    mgmt_rst_n = 0;
--    scan_mode = 0;
--    scan_en = 0;
--    scan_in = 0;
--    dma_desc_valid = 0;
--    dma_desc_data = 0;
--    dma_pay_tvalid = 0;
--    dma_pay_tdata = 0;
--    dma_pay_tkeep = 0;
--    dma_pay_tlast = 0;
--    xport_wr_ready = 0;
--    xport_pay_tready = 0;
--    xport_cpl_valid = 0;
--    xport_cpl_data = 0;
--    host_cpl_ready = 0;
--    reg_req = 0;
--    reg_we = 0;
--    reg_addr = 0;
--    reg_wdata = 0;
++
 +  // replica 1 is loaded with 3 credits and replica 0 keeps plenty for the fetch-and-adds
 +  task automatic test_a1_credits();
 +    longint written;
@@ -416,30 +382,17 @@
 +    check_at_rest();
 +  endtask
 +
-+  // bench state and test choice
-+
-+  function automatic void clear_bench();
-     pay_hold = 0;
-     pay_stop = 0;
-     host_hold = 0;
-@@ -2266,20 +2551,31 @@
-       writes_of[log] = 0;
-       markers_of[log] = 0;
-       faas_of[log] = 0;
-+      commit_worst_of[log] = 0;
-+      commit_stalled_of[log] = 0;
-+      failed_rejects[log] = 0;
-+    end
-+    tail.delete();
-+    seq_replica.delete();
-+    seq_value.delete();
-+    host_kind.delete();
-+    host_reason.delete();
-+    host_value.delete();
+   // bench state and test choice
+ 
+   function automatic void clear_bench();
+@@ -2451,6 +2759,16 @@
+     host_kind.delete();
+     host_reason.delete();
+     host_value.delete();
 +    for (int r = 0; r < REPLICAS; r++) begin
 +      writes_to[r] = 0;
 +      markers_to[r] = 0;
-     end
++    end
 +    overrun_log = -1;
 +    overrun_accepted.delete();
 +    overrun_accepted_last = 0;
@@ -447,90 +400,14 @@
 +    end_rejects = 0;
 +    reg_start_time = 0;
      set_traffic(100, 0, 10, 10);
--    if (!$value$plusargs("test=%s", test)) test = "workload";
--    trace = $test$plusargs("trace");
--    if (!$value$plusargs("seed=%d", seed)) seed = 1;
--    void'($urandom(seed));
--    fork
--      begin
--        #(600_000.0);
--        fail("watchdog: the run takes over 600 us of simulated time");
--        finish_run();
--      end
--    join_none
--    case (test)
-+  endfunction
-+
-+  task automatic run_test(string name);
-+    case (name)
-       "workload": test_workload();
-       "mixed": test_mixed();
-       "crc": test_crc();
-@@ -2291,8 +2587,66 @@
-       "resets": test_resets();
-       "latency": test_latency();
-       "regs": test_regs();
--      default: fail({"no test named ", test});
+   endfunction
+ 
+@@ -2470,6 +2788,8 @@
+       "config_mask": test_config_mask();
+       "config_base": test_config_base();
+       "config_unset": test_config_unset();
 +      "a1_credits": test_a1_credits();
 +      "a1_overrun": test_a1_overrun();
-+      default: fail({"no test named ", name});
+       default: fail({"no test named ", name});
      endcase
-+  endtask
-+
-+  // run
-+
-+  initial begin
-+    model = new;
-+    cycle = 0;
-+    mgmt_cycle = 0;
-+    errors = 0;
-+    rst_n = 0;
-+    mgmt_rst_n = 0;
-+    scan_mode = 0;
-+    scan_en = 0;
-+    scan_in = 0;
-+    dma_desc_valid = 0;
-+    dma_desc_data = 0;
-+    dma_pay_tvalid = 0;
-+    dma_pay_tdata = 0;
-+    dma_pay_tkeep = 0;
-+    dma_pay_tlast = 0;
-+    xport_wr_ready = 0;
-+    xport_pay_tready = 0;
-+    xport_cpl_valid = 0;
-+    xport_cpl_data = 0;
-+    host_cpl_ready = 0;
-+    reg_req = 0;
-+    reg_we = 0;
-+    reg_addr = 0;
-+    reg_wdata = 0;
-+    clear_bench();
-+    if (!$value$plusargs("test=%s", test)) test = "workload";
-+    trace = $test$plusargs("trace");
-+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-+    void'($urandom(seed));
-+    fork
-+      begin
-+        #(600_000.0);
-+        fail("watchdog: the run takes over 600 us of simulated time");
-+        finish_run();
-+      end
-+    join_none
-+    run_test(test);
-+
-+    // +then=NAME runs a second test after the first, from both resets and a new model
-+    if ($value$plusargs("then=%s", next_test)) begin
-+      wait_cycles(20);
-+      take_model_errors();
-+      rst_n = 0;
-+      mgmt_rst_n = 0;
-+      wait_cycles(2 * RESET_SETTLE);
-+      model = new;
-+      clear_bench();
-+      scan_mode = 0;
-+      test = next_test;
-+      run_test(test);
-+    end
-     wait_cycles(20);
-     finish_run();
-   end
+   endtask

@@ -8,7 +8,7 @@ Both levels are signed off by the command. R39 is one uninterrupted `make signof
 
 ## RTL freeze
 
-The RTL of A0 is frozen at commit 3ad9918. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message. A1 is the patch `eco/a1/rtl.patch` on that RTL, applied to a copy under `build/a1` by `make a1-rtl`.
+The RTL of A0 is frozen at commit 9185f03. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message. The freeze was first at 3ad9918, and 9185f03 refuses a log's configuration while its appends are in flight and treats a log with mask 0 as disabled (bench runs `config_mask`, `config_base` and `config_unset`); the A0 layout and the A1 respin were built again from it. A1 is the patch `eco/a1/rtl.patch` on that RTL, applied to a copy under `build/a1` by `make a1-rtl`.
 
 ## Targets and results
 
