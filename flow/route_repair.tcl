@@ -100,9 +100,10 @@ set input $::env(LCE_INPUT)
 set rounds 6
 set blockage_file $work/blockages.txt
 close [open $blockage_file w]
-# With LCE_NETS, a kept pin via whose M2 pad lies in a corner-spacing marker gets back, in the next round,
+# A kept pin via whose M2 pad lies in a corner-spacing or minimum-area marker gets back, in the next round,
 # the M2 segment that the start database's wire had over it (flow/route_scratch.tcl), in place of a
-# blockage. The segments are those of the first round's input.
+# blockage (run R43: a minimum-area marker on a clock buffer's pin pad in every round). The segments are
+# those of the first round's input.
 set pad_patch_file $work/pad_patches.txt
 set pad_segment_file $work/pad_segments.txt
 close [open $pad_patch_file w]
@@ -116,29 +117,27 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     close $stream
     set routed $work/round_$round.odb
     set pad_settings {}
-    if {$hold_others && $pad_patch_count > 0} {
+    if {$pad_patch_count > 0} {
         set pad_settings [list LCE_PAD_PATCHES=$pad_patch_file LCE_PAD_SEGMENTS=$pad_segment_file]
     }
     exec env LCE_INPUT=$input LCE_OUTPUT=$routed LCE_NETS=$list_file LCE_REPORTS=$work LCE_BLOCKAGES=$blockage_file \
         {*}$pad_settings openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/route_nets.tcl >@ stdout 2>@ stderr
     set scratch [file rootname $routed]_scratch
-    if {$hold_others && $round == 1} {
+    if {$round == 1} {
         file copy -force $scratch/segments.txt $pad_segment_file
     }
 
     # M2 pads of the kept pin vias of this round, as {x y {x1 y1 x2 y2}}
     set pad_boxes {}
-    if {$hold_others} {
-        set stream [open $scratch/pads.txt]
-        while {[gets $stream line] >= 0} {
-            lassign [split $line " "] kind owner via x y x1 y1 x2 y2
-            if {$kind ne "pad"} {
-                error "unread line in $scratch/pads.txt: $line"
-            }
-            lappend pad_boxes [list $x $y [list $x1 $y1 $x2 $y2]]
+    set stream [open $scratch/pads.txt]
+    while {[gets $stream line] >= 0} {
+        lassign [split $line " "] kind owner via x y x1 y1 x2 y2
+        if {$kind ne "pad"} {
+            error "unread line in $scratch/pads.txt: $line"
         }
-        close $stream
+        lappend pad_boxes [list $x $y [list $x1 $y1 $x2 $y2]]
     }
+    close $stream
 
     set check_report $work/round_${round}_check.rpt
     set check_script $work/round_${round}_check.tcl
@@ -205,7 +204,7 @@ close $out
         puts "round $round: $type on $layer at $box, nets $marker_nets"
         dict set seen_touching [list $type $layer $box] 1
         set patched 0
-        if {$hold_others && $layer eq "M2" && [regexp -nocase {corner} $type]} {
+        if {$layer eq "M2" && [regexp -nocase {corner|area} $type]} {
             lassign $box x1 y1 x2 y2
             set stream [open $pad_patch_file a]
             foreach pad $pad_boxes {

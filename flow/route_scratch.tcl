@@ -283,10 +283,11 @@ foreach iterm $pins {
     dict set pin_vias [$iterm getName] $staying
 }
 
-# pad patches of the metal-only respin
-# A kept pin via whose M2 pad an earlier round found in a corner-spacing marker gets back the M2 segment
-# that the start database's wire of that pin had over it: there that wire covered the pad's corner, and
-# the scratch router cannot mend a spacing between the pad and a held wire, since both are fixed here.
+# pad patches
+# A kept pin via whose M2 pad an earlier round found in a corner-spacing or minimum-area marker gets back
+# the M2 segment that the start database's wire of that pin had over it: there that wire covered the pad,
+# and the scratch router cannot mend a spacing between the pad and a held wire, nor a pad left too small,
+# since the pad is fixed here.
 # A segment that would touch another net's M2 shape is left out.
 set pad_patches {}
 if {[info exists ::env(LCE_PAD_PATCHES)] && $::env(LCE_PAD_PATCHES) ne "" && [file exists $::env(LCE_PAD_PATCHES)]
