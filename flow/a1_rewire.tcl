@@ -352,12 +352,46 @@ foreach replica {0 1 2} {
         set ok [lindex $candidates 0]
     }
 
-    set loads [signal_loads [signal_nets $ok]]
-    if {![llength $loads]} {
-        error "write_credit_ok\[$replica\] has no load"
-    }
+    set ok_nets [signal_nets $ok]
+    set loads [signal_loads $ok_nets]
     set bit0 [register u_wr_arb.credits\[[expr {8 * $replica}]\]]
     set bit1 [register u_wr_arb.credits\[[expr {8 * $replica + 1}]\]]
+
+    # Synthesis can fold the OR of the two terms into a wider AND or OR gate that takes both of them, and
+    # leave write_credit_ok without a load (run R43: replicas 1 and 2). Such a gate then takes bit1 & bit0
+    # in place of its low term, in the polarity of that input, so that its OR becomes the compare with 3.
+    if {![llength $loads]} {
+        set high_nets [signal_nets $high]
+        set folded {}
+        foreach load [signal_loads [signal_nets $low]] {
+            lassign $load iterm parity
+            set inst [$iterm getInst]
+            if {![regexp {^(AND|OR|NAND|NOR)[2-5]} [[$inst getMaster] getName]]} continue
+            if {[dict exists $ok_nets [[[output_iterm $inst] getNet] getName]]} continue
+            foreach net [input_nets $inst] {
+                if {[dict exists $high_nets [$net getName]] && [lindex [dict get $high_nets [$net getName]] 1] == $parity} {
+                    lappend folded $load
+                    break
+                }
+            }
+        }
+        if {![llength $folded]} {
+            error "write_credit_ok\[$replica\] has no load, and no AND or OR gate takes both of its terms"
+        }
+        set near [concat $bit0 $bit1 [load_insts $folded]]
+        set pair [new_net a1_credit_pair\[$replica\]]
+        connect_spare credit nor2 $near [dict create A [pin_net $bit0 QN] B [pin_net $bit1 QN] Y $pair]
+        if {1 in [lmap load $folded {lindex $load 1}]} {
+            set pair_n [new_net a1_credit_pair_n\[$replica\]]
+            connect_spare credit inv $near [dict create A $pair Y $pair_n]
+        }
+        foreach load $folded {
+            lassign $load iterm parity
+            reconnect $iterm [expr {$parity ? $pair_n : $pair}]
+            puts "replica $replica: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes bit1 & bit0 in place of the low term[expr {$parity ? {, inverted} : {}}]"
+        }
+        continue
+    }
     set near [concat $bit0 $bit1 [driver_inst $high] [load_insts $loads]]
 
     set pair [new_net a1_credit_pair\[$replica\]]
