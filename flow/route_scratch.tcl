@@ -288,9 +288,8 @@ foreach iterm $pins {
 # the M2 segment that the start database's wire of that pin had over it: there that wire covered the pad,
 # and the scratch router cannot mend a spacing between the pad and a held wire, nor a pad left too small,
 # since the pad is fixed here.
-# A segment that would touch another net's M2 shape at the via is left out.
+# A segment that would touch another net's M2 shape is left out.
 set pad_patches {}
-set m2_spacing [$m2 getSpacing]
 if {[info exists ::env(LCE_PAD_PATCHES)] && $::env(LCE_PAD_PATCHES) ne "" && [file exists $::env(LCE_PAD_PATCHES)]
         && [file size $::env(LCE_PAD_PATCHES)] > 0} {
     set wanted {}
@@ -326,49 +325,19 @@ if {[info exists ::env(LCE_PAD_PATCHES)] && $::env(LCE_PAD_PATCHES) ne "" && [fi
             }
             foreach box [dict get $segments "$x $y"] {
                 lassign $box x1 y1 x2 y2
-                # A segment that runs on into another net's shape on its track is cut back to keep the M2
-                # spacing from it, as long as the via stays inside (run R43: the A0 wire of a moved pin ran
-                # on to the via of its old driver).
-                set along_x [expr {$x2 - $x1 >= $y2 - $y1}]
-                if {$along_x} {
-                    lassign [list $x1 $x2 $x] low high centre
-                } else {
-                    lassign [list $y1 $y2 $y] low high centre
-                }
                 set touching ""
                 foreach shape [concat $::m2_shapes $::cell_shapes] {
                     lassign $shape other qx1 qy1 qx2 qy2
                     if {$other eq $net} continue
-                    if {$along_x} {
-                        if {max($y1, $qy1) >= min($y2, $qy2)} continue
-                        set other_low [expr {$qx1 - $m2_spacing}]
-                        set other_high [expr {$qx2 + $m2_spacing}]
-                    } else {
-                        if {max($x1, $qx1) >= min($x2, $qx2)} continue
-                        set other_low [expr {$qy1 - $m2_spacing}]
-                        set other_high [expr {$qy2 + $m2_spacing}]
-                    }
-                    if {$other_high <= $low || $other_low >= $high} continue
-                    if {$other_low < $centre + $m2_spacing && $other_high > $centre - $m2_spacing} {
+                    if {max($x1, $qx1) <= min($x2, $qx2) && max($y1, $qy1) <= min($y2, $qy2)} {
                         set touching $other
                         break
-                    }
-                    if {$other_high <= $centre} {
-                        set low $other_high
-                    } else {
-                        set high $other_low
                     }
                 }
                 if {$touching ne ""} {
                     puts "pin [$iterm getName]: the start database's M2 segment $box at the via at ($x, $y) touches $touching and is left out"
                     continue
                 }
-                if {$along_x} {
-                    set box [list $low $y1 $high $y2]
-                } else {
-                    set box [list $x1 $low $x2 $high]
-                }
-                lassign $box x1 y1 x2 y2
                 dict lappend pad_patches "$x $y" [list [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]
                 lappend m2_shapes [list $net $x1 $y1 $x2 $y2]
                 puts "pin [$iterm getName]: the kept via at ($x, $y) gets the start database's M2 segment $box"
