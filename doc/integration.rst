@@ -3,12 +3,12 @@ Enkhuizen-LCE integration notes
 
 Enkhuizen-LCE (block ``lce``) is the replicated-log append and commit engine of one 400G port of the storage RDMA NIC. It is delivered as one flat hard block in the ASAP7 PDK, with 16 fakeram macros, an L-shaped outline and a notch in its north-east corner that the transport engine's retransmission buffer fills. This manual gives what the NIC top needs to place, connect, time and feed the block. Ports and registers are defined in *Enkhuizen-LCE interface*, and the floorplan and power grid are derived in *Enkhuizen-LCE design specification*, sections "Floorplan" and "Layers and power grid".
 
-Figures name the run that produced them. Those below are of the released A0 database, built by R36 (``make signoff`` of the release commit from an empty ``build/``): the pin table and the clock latencies over every clock pin from ``make integration-figures`` on that database, with the parasitics of its sign-off run, and the port-register clock figures and the static drop from that sign-off run itself. The A1 respin keeps A0's outline, pins, clock tree and grid; where its figures differ, the A1 figure is given beside A0's, from ``make a1-integration-figures`` and A1's sign-off run in R36. The comparison of the sign-off's and the flow's drop analyses in the section "Supply" was run on the database of R14, an earlier build with the same outline, grid and feed points, and says so where it is used. The README lists which level is signed off and what is open.
+Figures name the run that produced them. Those below are of the released A0 database, built by R43 and signed off and released by R45 and R46: the pin table and the clock latencies over every clock pin from ``make integration-figures`` on that database, with the parasitics of its sign-off run, and the port-register clock figures and the static drop from that sign-off run itself. The A1 respin keeps A0's outline, pins, clock tree and grid. Its database of R45 is not signed off, and its figures are not given here. The comparison of the sign-off's and the flow's drop analyses in the section "Supply" was run on the database of R14, an earlier build with the same outline, grid and feed points, and says so where it is used. The README lists which level is signed off and what is open.
 
 Outline and abutment
 --------------------
 
-The outline is an L in a bounding box of 220 µm by 236 µm (``make layout-check``, run R36). Coordinates are in µm from the block's origin, with the block placed unrotated.
+The outline is an L in a bounding box of 220 µm by 236 µm (``make layout-check``, run R45). Coordinates are in µm from the block's origin, with the block placed unrotated.
 
 .. list-table::
    :header-rows: 1
@@ -36,12 +36,12 @@ The outline is an L in a bounding box of 220 µm by 236 µm (``make layout-check
      - 0, 236
      - north-west
 
-The notch is the rectangle from (146.664, 141.480) to (220, 236), 73.336 µm by 94.520 µm. The transport engine's retransmission buffer is placed in it and abuts the block along the notch's west side (x = 146.664) and south side (y = 141.480). The block has no cell, signal wire, via or supply shape in the notch, and no global-route guide more than one routing cell into it, which ``make layout-check`` confirms on the released database (run R36). The rows and the power grid stop 1.08 µm inside every edge of the outline, the notch's edges included.
+The notch is the rectangle from (146.664, 141.480) to (220, 236), 73.336 µm by 94.520 µm. The transport engine's retransmission buffer is placed in it and abuts the block along the notch's west side (x = 146.664) and south side (y = 141.480). The block has no cell, signal wire, via or supply shape in the notch, and no global-route guide more than one routing cell into it, which ``make layout-check`` confirms on the released database (run R45). The rows and the power grid stop 1.08 µm inside every edge of the outline, the notch's edges included.
 
 Pins
 ----
 
-Each signal pin lies on the edge that its interface faces. It is 0.4 µm deep, with its centre 0.2 µm inside the outline, and 24 nm wide, the minimum width of M4 and M5. The table is read from the released database of run R36 by ``flow/pin_table.tcl`` (``make integration-figures``), and A1 has the same pins.
+Each signal pin lies on the edge that its interface faces. It is 0.4 µm deep, with its centre 0.2 µm inside the outline, and 24 nm wide, the minimum width of M4 and M5. The table is read from the released database of run R45 by ``flow/pin_table.tcl`` (``make integration-figures``), and A1 has the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ The supplies are block pins on M9 only. VDD has 54 straps and VSS 55, each 0.416
 Clocks
 ------
 
-Both clocks enter on the south edge on M5, ``clk`` at (109.000, 0.200) and ``mgmt_clk`` at (2.713, 0.200). The insertion delay below is the mean clock arrival at the port registers of the func mode, counted from the clock pin, and the skew is the spread of arrivals over those registers. Both come from the clock check of the A0 sign-off run in R36, on its extracted parasitics; A1's clock check in R36 gives figures within 0.3 ps of these (``clk`` at SS: mean 377.1 ps, skew 27.6 ps), since the respin keeps the clock tree and only the rerouted nets beside it change its load.
+Both clocks enter on the south edge on M5, ``clk`` at (109.000, 0.200) and ``mgmt_clk`` at (2.713, 0.200). The insertion delay below is the mean clock arrival at the port registers of the func mode, counted from the clock pin, and the skew is the spread of arrivals over those registers. Both come from the clock check of the A0 sign-off run in R45, on its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -132,36 +132,36 @@ Both clocks enter on the south edge on M5, ``clk`` at (109.000, 0.200) and ``mgm
      - skew limit (ps)
    * - ``clk``
      - SS
-     - 376.8
-     - 27.9
+     - 385.3
+     - 29.5
      - 58.8
    * - ``clk``
      - TT
-     - 277.9
-     - 24.8
+     - 284.0
+     - 28.7
      - 58.8
    * - ``clk``
      - FF
-     - 224.3
-     - 23.6
+     - 229.0
+     - 28.7
      - 58.8
    * - ``mgmt_clk``
      - SS
-     - 116.1
-     - 6.1
+     - 115.5
+     - 3.8
      - 500
    * - ``mgmt_clk``
      - TT
-     - 85.1
-     - 5.8
+     - 84.1
+     - 3.7
      - 500
    * - ``mgmt_clk``
      - FF
-     - 68.1
-     - 6.0
+     - 67.0
+     - 4.0
      - 500
 
-Over every clock pin, registers and macros alike, the latency spans a wider range. ``make integration-figures`` times the released database one corner a session, with the parasitics of its sign-off run and the func mode's constraints and derates (0.95 early, 1.05 late), and gives the earliest early arrival and the latest late arrival below (run R36; A1 in brackets where it differs). The latest ``clk`` arrivals are at the macro clock pins, which are driven from leaves of the register tree and timed as ordinary paths (*Enkhuizen-LCE design specification*, section "Clocking"). The worst clock-pin slew at TT is 33.4 ps against 60 ps (sign-off, run R36).
+Over every clock pin, registers and macros alike, the latency spans a wider range. ``make integration-figures`` times the released database one corner a session, with the parasitics of its sign-off run and the func mode's constraints and derates (0.95 early, 1.05 late), and gives the earliest early arrival and the latest late arrival below (run R45). The latest ``clk`` arrivals are at the macro clock pins, which are driven from leaves of the register tree and timed as ordinary paths (*Enkhuizen-LCE design specification*, section "Clocking"). The worst clock-pin slew at TT is 34.2 ps against 60 ps (sign-off, run R45).
 
 .. list-table::
    :header-rows: 1
@@ -173,28 +173,28 @@ Over every clock pin, registers and macros alike, the latency spans a wider rang
      - spread (ps)
    * - ``clk``
      - SS
-     - 323.1 to 500.8 (A1 501.4)
-     - 177.8 (A1 178.4)
+     - 330.0 to 505.8
+     - 175.8
    * - ``clk``
      - TT
-     - 232.0 to 372.5 (A1 373.0)
-     - 140.6 (A1 141.0)
+     - 241.9 to 376.7
+     - 134.8
    * - ``clk``
      - FF
-     - 182.5 to 302.8 (A1 303.2)
-     - 120.3 (A1 120.6)
+     - 192.8 to 306.6
+     - 113.8
    * - ``mgmt_clk``
      - SS
-     - 101.5 to 131.6
-     - 30.1
+     - 103.3 to 127.5
+     - 24.2
    * - ``mgmt_clk``
      - TT
-     - 73.4 to 98.1
-     - 24.7
+     - 74.5 to 93.3
+     - 18.8
    * - ``mgmt_clk``
      - FF
-     - 57.7 to 79.9
-     - 22.2
+     - 58.5 to 75.1
+     - 16.6
 
 In capture, ``clk`` and ``mgmt_clk`` must be pulsed in separate capture cycles, because hold between the two clocks is not timed in that mode. The crossings of the register bridge are direct paths from flop to flop, and the ``clk`` tree arrives after the ``mgmt_clk`` tree.
 
@@ -232,7 +232,7 @@ Every outside delay is counted from the block's mean clock arrival at its port r
      - ``clk``, ``mgmt_clk``
      - 100
 
-In capture and shift both clocks run at 10 ns and every port is held to 4 ns. Setup is signed off at SS with 35 ps of uncertainty and hold at SS and FF with 8 ps. The port register skew of ``clk`` is held to 5% of the period (58.8 ps) in func, and R36 meets it with 27.9 ps at SS; in capture and shift, where the limit is 500 ps, it reads 28.7 ps.
+In capture and shift both clocks run at 10 ns and every port is held to 4 ns. Setup is signed off at SS with 35 ps of uncertainty and hold at SS and FF with 8 ps. The port register skew of ``clk`` is held to 5% of the period (58.8 ps) in func, and R45 meets it with 29.5 ps at SS. In capture and shift, where the limit is 500 ps and the port registers of the test ports count too, it reads 59.6 ps.
 
 Resets
 ------
@@ -261,7 +261,7 @@ A management reset alone leaves the core running on its configuration. The regis
 Supply
 ------
 
-The block's grid is fed at its M9 straps, and the IR result of the released database (run R36) holds only if the package and top bring the supply in as follows. This is a requirement on the package and on the top.
+The block's grid is fed at its M9 straps, and the IR result of the released database (run R45) holds only if the package and top bring the supply in as follows. This is a requirement on the package and on the top.
 
 - Each rail has bumps on a 50 µm grid. VDD bumps are centred at (25 + 50i, 25 + 50j) µm and VSS bumps at (50 + 50i, 50 + 50j) µm, in block coordinates.
 - Each bump has a 16 µm pad that lands on the M9 straps of its own net beneath it, which are the four straps within 8 µm of its centre, or two where the pad overhangs the notch.
@@ -286,12 +286,12 @@ The sign-off analysis feeds each strap under a pad at three points, at the bump'
 Static drop
 ~~~~~~~~~~~
 
-The block's share of the static drop is 3% of each rail, 21 mV at 0.7 V. At the workload's power of 94.6 mW at TT, the sign-off run of R36 gives 13.6 mV (1.94%) on VDD, worst at ``clkload34`` at (51.408, 215.190), and 20.4 mV (2.91%) on VSS, worst at ``clkbuf_6_20_0_clk_regs`` at (122.472, 23.220), so the two rails together use 34.0 mV between the supplies of the worst cells. A1's sign-off run gives the same figures at the same places. VSS keeps only 0.6 mV of its share, so the sign-off result does not survive a missing VSS bump or a series resistance in any VSS bump. The power includes 32 mW of estimates for the macros, 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, added to their Liberty power.
+The block's share of the static drop is 3% of each rail, 21 mV at 0.7 V. At the workload's power of 94.8 mW at TT, the sign-off run of R45 gives 15.6 mV (2.23%) on VDD, worst at ``clkbuf_6_43_0_clk_regs`` at (22.41, 208.17), and 18.4 mV (2.62%) on VSS, worst at the clock buffer of ``u_desc_fifo.u_ram_lo`` at (44.037, 231.12), so the two rails together use 34.0 mV between the supplies of the worst cells. A1's sign-off run (R45) gives the same figures at the same places. VSS keeps only 2.6 mV of its share and VDD 5.4 mV, so the sign-off result does not survive a missing bump or a series resistance of that order in any bump. The power includes 32 mW of estimates for the macros, 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, added to their Liberty power.
 
 Sign-off and the flow's own analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final stage of the flow also runs the OpenROAD IR analysis. On the released database it reads 126 mV (16.34%) on VDD and 107 mV (13.88%) on VSS of 0.77 V (R36, the final stage's log), against the sign-off's 1.94% and 2.91%. On the database of R14, before the final stage named the corner of its supply setting, it read 24.40% and 20.69% of 0.63 V. The two analyses use the same solver on the same grid and differ in their settings, compared below on the database of R14, whose sign-off drop was within 0.1 mV of R36's on each rail at the same places.
+The final stage of the flow also runs the OpenROAD IR analysis. On the released database it reads 137 mV (17.74%) on VDD and 130 mV (16.83%) on VSS of 0.77 V (R43, the final stage's log), against the sign-off's 2.23% and 2.62%. On the database of R14, before the final stage named the corner of its supply setting, it read 24.40% and 20.69% of 0.63 V. The two analyses use the same solver on the same grid and differ in their settings, compared below on the database of R14, whose sign-off drop was within 0.1 mV of R36's on each rail at the same places.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,7 @@ The final stage of the flow also runs the OpenROAD IR analysis. On the released 
      - BC (the FF libraries), 0.77 V (0.63 V in effect in R14)
    * - power
      - 94.5 mW, from the workload's simulated activity and the macro estimates
-     - 224 mW in R14 (142 mW in combinational cells) and 225 mW in R36, from the tool's default activity at FF
+     - 224 mW in R14 (142 mW in combinational cells), 225 mW in R36 and 224 mW in R43, from the tool's default activity at FF
    * - via resistance (Ω per cut)
      - V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3
      - the same, from the kit's RC settings

@@ -963,16 +963,16 @@ A1 carries two changes, each in fewer than 30 spare gates. No cell is added, mov
 A1 trace
 ~~~~~~~~
 
-The nets and spare gates of both changes were traced through the synthesized netlist (``build/flow/1_synth.v``), first at commit a2539ad and again after the reject pulse was kept, and then through the routed A0 netlist. Repair adds and removes buffers on the way to the routed netlist, so a signal is followed through buffers and inverters. The credit registers and the bridge registers offer only a QN output, because the scan flops have no other.
+The nets and spare gates of both changes were traced through the synthesized netlist (``build/flow/1_synth.v``), first at commit a2539ad, again after the reject pulse was kept and again for the RTL of commit 9185f03, and then through the routed A0 netlist. Repair adds and removes buffers on the way to the routed netlist, so a signal is followed through buffers and inverters. The credit registers and the bridge registers offer only a QN output, because the scan flops have no other.
 
-The credit change keeps its own nets. For each replica r the record-write compare is ``u_wr_arb.write_credit_ok[r]``, the OR of ``u_wr_arb.write_credit_high[r]`` (credit bits 7 to 2) and ``u_wr_arb.write_credit_low[r]`` (bit 1 or bit 0). Synthesis also uses ``write_credit_low`` inside the credit decrement, so the gates that drive these nets must not change. Every load of ``write_credit_ok`` or of its complement belongs to ``wr_eligible``, six pins in all. Replica 0 has the NAND2 with the replica-0 select. Replica 1 has the AO211 of the select and an OR4 that feeds the credit counts and the record writer's grant, both on the complement of ``write_credit_ok[1]``, which itself has no load. Replica 2 has the NOR2 of the select on ``write_credit_ok[2]``, and a NOR3 that feeds the credit counts and an OR4 that feeds the record writer's grant on its complement. The flow removes the buffer that drove ``write_credit_ok[0]`` and the name with it, so the layout finds that net as the OR of its two terms. The A1 change builds the complement of ``high | (bit1 & bit0)`` for each replica from a NOR2 of the two bit QN nets and a NOR2 of that with the high term, adds an inverter where a load takes the true compare (replicas 0 and 2), and moves all six pins, eight gates in all. The A1 RTL names the compare ``u_wr_arb.write_credit_three[r]``, keeps it, and leaves ``write_credit_ok`` as it is in A0.
+The credit change keeps its own nets. For each replica r the record-write compare is ``u_wr_arb.write_credit_ok[r]``, the OR of ``u_wr_arb.write_credit_high[r]`` (credit bits 7 to 2) and ``u_wr_arb.write_credit_low[r]`` (bit 1 or bit 0). Synthesis also uses the two terms inside the credit decrement, so the gates that drive them must not change. How the loads of the compare are mapped depends on the whole netlist. In the synthesis of commit 9185f03 (run R43), ``write_credit_ok[0]`` feeds an OA211 and, inverted, an AND2, both of ``wr_eligible``. ``write_credit_ok[1]`` and ``write_credit_ok[2]`` have no load: the OR of their terms is folded into the replica's eligibility gate, a NAND3 of both inverted terms and the replica-1 select, and an OR3 of both true terms and the inverted replica-2 select. Where a compare has loads, the A1 change builds the complement of ``high | (bit1 & bit0)`` from a NOR2 of the two bit QN nets and a NOR2 of that with the high term, adds an inverter where a load takes the true compare, and moves every load. Where it has none, each AND or OR gate that takes both terms in one polarity gets ``bit1 & bit0`` in place of its low term, from the NOR2 of the two QN nets and, for an inverted input, an inverter. On R43's netlist that is three spare gates for replica 0, two for replica 1 and one for replica 2, six in all. The A1 RTL names the compare ``u_wr_arb.write_credit_three[r]``, keeps it, and leaves ``write_credit_ok`` as it is in A0.
 
 The overrun flag starts from ``reject_end_of_log``, the registered end-of-log reject pulse of ``lce_reserve``. It has no load in A0, so the register and the top-level net carry a keep attribute, and the netlist holds the net as the output of an inverter on the register's QN. The A1 change takes one spare scan flop in the core domain for the sticky bit (``u_bridge.overrun`` in the A1 RTL). The STATUS write decode is the input that the clears of ``FRAMING`` and ``DESCRIPTOR`` share, low for a STATUS write, and a NOR2 of it with the QN of write data bit 2 gives the clear. A NOR2 of the flag's QN and the clear holds the flag, a NOR2 of ``reject_end_of_log`` and the hold term gives the complement of the next value, and a NOR2 of that with the core reset gives the D input ``~rst & (reject_end_of_log | hold)``, so the core reset reaches the flop through that gate. The reset is taken active low from the buffer tree behind the bypass gate of the core reset synchronizer and inverted in one more gate. The read uses the nets that read ``FRAMING`` into bit 1: a NAND2 of the update enable of ``u_bridge.answer_rdata[2]`` and the QN of ``core_state[1]``, a NOR2 of the read decode and the QN of address bit 0, and a NOR2 of the first with the flag's QN. A NAND2 of the two read terms, an inverter on the old D input of ``answer_rdata[2]`` and a NAND2 of both give the new D input, the old one OR the flag on a STATUS read. Only gates of two inputs are used: the inputs of the cluster's AO22 lie so close that the A0 vias of its tie net leave no room for two nets on adjacent pins. The change takes eleven spare gates and one spare flop, twelve spare cells.
 
 A1 layout
 ~~~~~~~~~
 
-The A1 layout starts from the routed A0 database. The spares are connected by the plan above, only the nets whose pins changed are routed again, and the database, DEF and GDS are written as the A0 final stage writes them. The route runs in a session of its own, read from the DEF, in which every other net is a special net with its wiring as fixed shapes, so no A0 wire moves. The V1 vias of A0 on the pins of the changed nets stay, each with the net that its pin now belongs to, because their pads are part of M1. A pin without one gets a new V1 via whose M1 pad lies within the pin, and the router joins the vias from M2 and adds no V1 of its own. A pin with an M2 shape of its own is reached on M2. That router does not check the corner-to-corner rule of M2 and M3 against the held wiring, so each round is checked by the router's own check in the full database within 5 µm of each routed net's pins. A changed net in a marker is routed again in the next round, from the last round's result, with a routing blockage over the marker (widened by 40 nm). Where an M2 corner-spacing marker meets the pad of a kept A0 via, the pad gets back in the next round the M2 that A0's wire had over it (the wire's segments through the via, as wire, and the router's patches at the via), unless that M2 would touch another net; in A0 that M2 had lined the pad up with its neighbours (run R33). After six rounds the stage keeps the round with the fewest markers, and those markers are left to the sign-off. The spare check holds each change to fewer than 30 spare cells, finds no cell added, moved or resized, and compares the A0 and A1 GDS on every layer through M1.
+The A1 layout starts from the routed A0 database. The spares are connected by the plan above, only the nets whose pins changed are routed again, and the database, DEF and GDS are written as the A0 final stage writes them. The route runs in a session of its own, read from the DEF, in which every other net is a special net with its wiring as fixed shapes, so no A0 wire moves. The V1 vias of A0 on the pins of the changed nets stay, each with the net that its pin now belongs to, because their pads are part of M1. A pin without one gets a new V1 via whose M1 pad lies within the pin, and the router joins the vias from M2 and adds no V1 of its own. A pin with an M2 shape of its own is reached on M2. That router does not check the corner-to-corner rule of M2 and M3 against the held wiring, so each round is checked by the router's own check in the full database within 5 µm of each routed net's pins. A changed net in a marker is routed again in the next round, from the last round's result, with a routing blockage over the marker (widened by 40 nm). Where an M2 corner-spacing or minimum-area marker meets the pad of a kept A0 via, the pad gets back in the next round the M2 that A0's wire had over it (the wire's segments through the via, as wire, and the router's patches at the via), unless that M2 would touch another net. In A0 that M2 had lined the pad up with its neighbours (run R33) or given it its area (run R43). After six rounds the stage keeps the round with the fewest markers, and those markers are left to the sign-off. The spare check holds each change to fewer than 30 spare cells, finds no cell added, moved or resized, and compares the A0 and A1 GDS on every layer through M1.
 
 Verification
 ------------

@@ -2,9 +2,9 @@
 
 Enkhuizen-LCE is the replicated-log append and commit engine of one 400G port of a storage RDMA NIC. For each append it reserves log space at replica 0 with a remote fetch-and-add, stages the payload with a CRC-32C trailer, writes the record to each of the log's one to three replicas, and writes a commit marker to each replica once all of them have acknowledged the record and every record before it. It serves 64 logs over three replica connections. The block is one flat level (`lce`) in the ASAP7 PDK at 850 MHz, with 16 SRAM macros in an L-shaped outline of 220 by 236 µm. A0 is the first tape-out. A1 is a metal-only respin of the routed A0 database in spare cells, described by an RTL and bench patch in `eco/a1`.
 
-![routed layout of A0: the picture of R23, which the released database of R36 and R39 draws byte for byte](runs/r23_routed.png)
+![routed layout of A0, run R43](runs/r43_routed.png)
 
-Both levels are signed off by the command. R39 is one uninterrupted `make signoff` and then `make release`, in a fresh clone of the release commit a931968 with an empty `build/` and eight pinned threads. It rebuilt A0 and the A1 respin to GDS, ran `signoff run --record` on each, ran every check of the project's own and the Murphi models, and built the views of both levels, and the release runs ended in **SIGNOFF PASS lce** (29 passed) and **SIGNOFF PASS lce_a1** (30 passed), the record among them: setup and hold in every mode at SS, TT and FF, slew, DRC, LVS, routing, IR, equivalence, gate-level simulation, the bench, coverage and mutants, and for A1 the frozen layers through M1 of the A0 database. A1 is the routed A0 database rewired in 22 spare cells, with only its 51 changed nets routed again. `signoff/pending` is empty. The sign-off is the machine's `signoff` command; only its SIGNOFF PASS signs a level off.
+A0 is signed off by the command, and A1 is not. The RTL changed at commit 9185f03, so A0 was laid out again from synthesis (R43) and the A1 respin was run on the new database. R45 is `make signoff` of commit de7fabd on R43's database, whose flow ran on eight pinned threads: **SIGNOFF PASS lce** (28 passed), every check of the project's own and the Murphi models passed, and the release run of A0 (R46) ended in **SIGNOFF PASS lce** (29 passed, the record among them). The A1 respin, built after commit c947832 let the rewire find the new netlist's credit compares, leaves 7 routing markers at the overrun change's spare NOR2, at one moved compare pin and at one spare cluster's tie net, and its sign-off ends in **SIGNOFF FAIL lce_a1** (26 passed; routing, DRC and LVS failed, from the same route). Those items stand in `signoff/pending`. The sign-off is the machine's `signoff` command; only its SIGNOFF PASS signs a level off.
 
 ## RTL freeze
 
@@ -12,41 +12,45 @@ The RTL of A0 is frozen at commit 9185f03. A later RTL change needs a reason fro
 
 ## Targets and results
 
-Every figure is from R39 (commit a931968, from an empty `build/`): the recording and release runs of each level and the project's own checks in the same `make signoff`. R36, the release run of the earlier commit 4c4b98e, gave the same figures, and its routed DEF files of both levels are byte-identical to R39's. Where a row names another run, that measure is not part of `make signoff` and the database it read is the same.
+Every A0 figure is from R45, the `make signoff` of commit de7fabd on the database that R43 built, and its release run R46. The A1 column is from R45's sign-off run of the A1 respin, which is not signed off. Where a row names another run, that measure is not part of `make signoff` and the database it read is the same.
 
-| target | required | A0 (R39) | A1 (R39) |
+| target | required | A0 (R45) | A1 (R45) |
 |---|---|---|---|
-| core clock, SS | 1.176 ns (850 MHz) | setup +11.6 ps (sign-off, extracted) | +11.6 ps |
-| hold, every mode at SS, TT and FF | met | +5.3 ps at FF, +9.0 ps at TT, +16.3 ps at SS | +5.3 ps at FF, +9.0 ps at TT, +16.3 ps at SS |
+| core clock, SS | 1.176 ns (850 MHz) | setup +5.9 ps (sign-off, extracted) | +5.9 ps |
+| hold, every mode at SS, TT and FF | met | +5.9 ps at FF, +12.3 ps at TT, +23.4 ps at SS | +5.9 ps at FF, +12.3 ps at TT, +23.4 ps at SS |
 | management clock | 10 ns | met | met |
 | port budgets | transport 420 ps, DMA 590 ps, host 530 ps, register port 4 ns | in the SDC of every mode; `sdc` and `constrained` pass | as A0 |
-| port register skew | 5% of the period (58.8 ps) | 28.7 ps | 29.0 ps |
-| clock skew and insertion delay (TT) | `clk` 86 ps, macros 172 ps, at most 430 ps | 59.1 ps, 101.9 ps, 253.8 to 348.9 ps (`make layout-check`) | clock tree unchanged (`frozen`) |
-| clock-pin slew (TT) | 60 ps | 33.4 ps worst | 33.4 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met (the reject pulse repeated by two spare inverters) |
+| port register skew | 5% of the period (58.8 ps) | 29.5 ps | 29.5 ps |
+| clock skew and insertion delay (TT) | `clk` 86 ps, macros 172 ps, at most 430 ps | 75.4 ps, 26.9 ps (41.8 to 68.6 ps after the register mean), 259.8 to 352.6 ps (`make layout-check`) | clock tree unchanged (`frozen`) |
+| clock-pin slew (TT) | 60 ps | 34.2 ps worst | 34.2 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met |
 | throughput, 256-byte records at three replicas | at most 15 cycles a record | 12.01 cycles (`test=workload`) | 12.01 cycles |
 | testbench | every run passes | 12 of 12, and on the netlist | 12 of 12 on the A1 RTL and netlist |
-| coverage | 90% of lines and branches | 99.70% and 99.42% | 99.70% and 99.42% |
+| coverage | 90% of lines and branches | 99.71% and 99.43% | 99.71% and 99.43% |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 100%, 100% in control |
 | equivalence | layout against netlist and RTL | `equiv` and `rtl` pass | pass (netlist: the A0 netlist patched by the same query) |
 | clock-domain crossings | listed and checked | 9 of 9 | 9 of 9 |
-| SLVT share | at most 35% of cells | 9.0% | 9.0% (no cell changed) |
-| utilization outside macros, halos and notch | 50% | 49.6% at placement, 55.6% after routing | as A0 |
+| SLVT share | at most 35% of cells | 9.5% | 9.5% (no cell changed) |
+| utilization outside macros, halos and notch | 50% | 49.9% at placement, 56.0% after routing | as A0 |
 | outline | at most 52,000 µm² | 51,920 µm² (220 by 236 µm, L) | as A0 |
-| size | about 64,000 cells (corrected plan) | 63,892 at synthesis, 73,457 placed with scan, tree and repair | 63,914 in its netlist, 73,457 placed, no cell added |
-| spare cells per change | fewer than 30 | 67 complete clusters placed (`make layout-check`) | credit 8, overrun 14 (`make a1-spare-check`) |
+| size | about 64,000 cells (corrected plan) | 63,632 at synthesis, 73,953 placed with scan, tree and repair | 63,652 in its netlist, 73,953 placed, no cell added |
+| spare cells per change | fewer than 30 | 67 complete clusters placed (`make layout-check`) | credit 6, overrun 14 (`make a1-spare-check`) |
 | layers through M1 | as A0 | start database | unchanged (`frozen` and `make a1-spare-check`) |
 | routing layers | signals to M7, grid on M8 and M9 | signals M2 to M7; M8 and M9 straps across the outline | as A0 |
-| routing | no marker | 0 markers, 715,758 µm of wire | 0 markers, 716,436 µm of wire |
-| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows; none in 19 further draws, which with it cover 347 of the 465 windows outside the notch, R37) | passes (no marker in the deck's 106 windows; none in 19 further draws, which cover 36 of the 41 windows whose wiring the respin changed, R40) |
-| LVS | clean | passes | passes |
-| power | from the workload | 94.6 mW at TT | 94.6 mW |
-| static IR drop | 3% per rail | 2.91% worst rail | 2.91% |
-| A1 function | bench on the A1 RTL, model under the A1 rule | not applicable | 12 of 12 runs, coverage and mutants pass (bench and coverage in CI since R17, mutants since R41); model: no error |
+| routing | no marker | 0 markers, 749,291 µm of wire | **7 markers** (3 M3 shorts, 3 M2 minimum areas, 1 M2 corner spacing), 749,797 µm of wire; open |
+| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows) | **2 V1.M2.EN.2** at two of those pin vias; open |
+| LVS | clean | passes | **2 shorts** from the same route; open |
+| power | from the workload | 94.8 mW at TT | 94.8 mW |
+| static IR drop | 3% per rail | 2.62% worst rail (VSS; VDD 2.23%) | 2.62% |
+| A1 function | bench on the A1 RTL, model under the A1 rule | not applicable | 12 of 12 runs, coverage and mutants pass (R47, CI); model: no error (R45) |
 
-## Release 1.0
+## Release
 
-The release commit is a931968, and its release run is R39 (runs/r39_release.rst): in a fresh clone of that commit with an empty `build/`, `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` passed in 11,419 s and `make release` passed after it, with **SIGNOFF PASS lce** and **SIGNOFF PASS lce_a1** and `signoff/pending` empty. The recording runs left `runs/signoff.csv` unchanged. The views of both levels are built by `make signoff` (`make views`, `make a1-views`) and are not committed. The first release run, R36 on commit 4c4b98e, passed in the same way and gave the same databases. Commit a931968 adds the A1 checks of CI, the corner check of the views and the models to `make signoff`, and changes three flow scripts without changing their output. The commits after it add records and documents, and the `--changed` count of `flow/drc_windows.py`, which reads built layouts; none of them changes an input of the build or of the sign-off. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of a931968 with an empty HOME in 1,180 s beside the detailed route of R39 (R41), and from a fresh clone of 3d2d1ec in 944 s on an otherwise idle machine (R42).
+Release 1.0 (commit a931968, run R39) holds the A0 and A1 databases of the RTL before 9185f03, which lets a log's configuration change under appends in flight (*Enkhuizen-LCE interface*, section "Registers", gives the rule that holds now). It is superseded and is not rebuilt by the current commit.
+
+For the current RTL, the release run of A0 (R46, `signoff run signoff/lce.toml --release` on R45's databases and record) ended in **SIGNOFF PASS lce**. A1 has no release: its sign-off has the open items of `signoff/pending`, so `make release`, which judges both levels, fails on A1. R45 reused the stages of R43, so no `make signoff` of the current commit has yet run from an empty `build/`. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of c947832 with an empty HOME in 1,247 s beside R45 (R47). The commits after c947832 change records, documents and one route-repair change that was tried and reverted (b6f53cf, e51d511), and none of them changes an input of the build.
+
+No script or patch of an earlier ECO or metal change is left unused: the A1 respin (`eco/a1`, `flow/a1_rewire.tcl`) runs on the new database, and the flow's repair and swap stages are part of `make final`.
 
 ## Using the repository
 
@@ -102,12 +106,16 @@ The figures rest on the fakeram macros' typical-only timing views, derated by 10
 
 - `make a1-spare-check` counts the spare cells of each A1 change against the limit of 30, finds no cell added, moved or resized, and compares the merged A0 and A1 GDS on every layer through M1; `make a1-spare-check-fails` shows it failing on a moved cell, an added M1 shape and a lowered limit.
 
-R39's `make signoff` (commit a931968, from an empty `build/`) ran these on the databases of its sign-off: flow-check (49.6% utilization at placement), flow-check-fails, floorplan-fails, layout-check (`clk` skew 59.1 ps, macro skew 101.9 ps, insertion delay 253.8 to 348.9 ps), layout-check-fails, scan-sim (16 chains), scan-sim-fails, reset-sim, reset-sim-fails, the views of A0 with views-check and views-check-fails, `make model` (three runs, no error), and on A1 a1-spare-check (8 and 14 spare cells, no cell added, moved or resized, the layers through M1 unchanged), a1-spare-check-fails (moved cell, added M1 shape and lowered limit each fail) and a1-views with its read-back and corner checks. All passed.
+R45's `make signoff` ran these on the A0 databases of its sign-off: flow-check (49.9% utilization at placement), flow-check-fails, floorplan-fails, layout-check (`clk` skew 75.4 ps, macro skew 26.9 ps, insertion delay 259.8 to 352.6 ps), layout-check-fails, scan-sim (16 chains), scan-sim-fails, reset-sim, reset-sim-fails, the views of A0 with views-check and views-check-fails, and `make model` (three runs, no error). All passed. On A1, a1-spare-check passed (6 and 14 spare cells, no cell added, moved or resized, the layers through M1 unchanged) and a1-spare-check-fails showed each spoil failing; a1-views was not run.
 
 ## Open and known weaknesses
 
-- The respin routes its changed nets in a scratch session that holds every other net as special wiring, and that router does not see the 20 nm corner-to-corner rule of M2 and M3 against held wires, nor a kept pin via's pad against a held wire. Blockages over each round's markers, and a kept pad's A0 M2 given back where a marker meets it, closed R34 and R36 in three rounds; another change could meet a case that neither mends. The stage keeps its round with the fewest markers and does not stop on them, so sign-off's routing check is what judges the result.
-- The DRC deck runs on a sample of the die's windows (106 of 528). Nineteen further draws of each level's released GDS (`--seed`, R37 and R40) found no marker, and with the sign-off's draw cover 347 of the 465 windows outside the notch. A marker in a window that no draw took is not seen. Five of the 41 windows whose wiring the A1 respin changed were never drawn (R40).
+- A1 is not signed off (R45). The respin routes its changed nets in a scratch session that holds every other net as special wiring, and that router does not see the 20 nm corner-to-corner rule of M2 and M3 against held wires, nor a kept pin via's pad against a held wire. Blockages over each round's markers, and a kept pad's A0 M2 given back where a marker meets it, closed R34 and R36, but on R43's layout six rounds left 7 markers: two new nets on adjacent input pins of one spare NOR2, a moved pin whose A0 segment ran on to its old driver, and a tie net (`signoff/pending`). The stage keeps its round with the fewest markers and does not stop on them, so sign-off's routing check judges the result.
+- No `make signoff` of the current commit has run from an empty `build/`. R43 built A0 in one clone, first at 9185f03 and then at b2288de, 2f8afcf and de7fabd, whose route-repair changes restarted it from that stage, and R45 reused those stages.
+- The DRC deck runs on a sample of the die's windows (106 of 528). The further draws of R37 and R40 were of the earlier layout, so R43's layout is judged on the sign-off's draw alone. A marker in a window that no draw took is not seen.
+- A configuration write is refused until the reservation table has retired every entry popped before the last write to `ENABLE0` or `ENABLE1`, whatever its log, so software that enables one log while others carry traffic can see `reg_err` on another log's configuration for a fetch-and-add round trip. The bench cannot see when the reservation unit takes a descriptor, so its model leaves that outcome free, and no test isolates the fence.
+- The bounds of `xport_cpl_ready` and of the failed flag while logs fail (11 cycles, T + 14) are derived from the RTL and were never reached in simulation. The bench applies the 11-cycle bound within 14 cycles of a failed completion on `xport_cpl`, and not after a failed fetch-and-add, whose log fails only when its rejection retires, so such a case would be reported against the 4-cycle bound.
+- Where synthesis folds a credit compare into a wider gate, the A1 rewire finds it as an AND or OR gate that takes both of its terms (R43's netlist: replicas 1 and 2). Another synthesis can map it in a way that neither rule finds, and the rewire then stops; the sign-off's RTL comparison of the A1 layout judges what it builds.
 - The route-repair stage checks each round with the router's DRC only inside each rerouted net's pin box widened by 5 µm. A wire that detours beyond that box is judged by sign-off's routing check alone.
 - The detailed route stops after its seventh pass, since the eighth once grew past the machine's memory; the route-repair stage reroutes the nets of the markers that remain.
 - The synthesized netlist's source attributes hold the checkout's absolute path, so netlists built in two folders differ in those attributes; their placed DEF files are the same (R36).
