@@ -1,7 +1,7 @@
 Enkhuizen-LCE design review
 ===========================
 
-The plan of the block was reviewed before design work began, independently of its writing and with only the requirements and the plan as input. Concrete cases were worked through the plan and its budgets were recomputed, and only faults that a worked case could show were reported. A second reading of the plan found five more cases (R1 to R5). The plan was then fixed, and each fix below is part of the design specification.
+The plan of the block was reviewed before design work began, independently of its writing and with only the requirements and the plan as input. Concrete cases were worked through the plan and its budgets were recomputed, and only faults that a worked case could show were reported. A second reading of the plan found five more cases (R1 to R5). The plan was then fixed, and each fix below is part of the design specification. The rule that fixes a log's configuration while its appends are in flight (commit 9185f03) was reviewed in the same way against the RTL and the interface (C1 to C4).
 
 A serious fault gives a wrong result or a hang. The last column names the bench run (``test=NAME``), model run or flow run that covers the case.
 
@@ -104,3 +104,23 @@ A serious fault gives a wrong result or a hang. The last column names the bench 
      - serious
      - Rejections are stored in their table entries and reported at retire, in table order, when the host queue has room. The entry is freed only then.
      - ``test=limits``, message model
+   * - C1
+     - A disabled log is configured while one of its descriptors, taken but not yet retired, waits for its payload. The RTL accepts the write, but the interface said that the configuration stays fixed from the cycle in which any descriptor of the log is taken.
+     - minor
+     - The interface limits the rule to descriptors taken while the log is enabled with replica 0 in its mask, and says that a disabled log's configuration may change under its waiting rejections, which carry no address.
+     - ``test=regs`` with ``config_mask``, ``config_base``, ``config_unset``
+   * - C2
+     - A descriptor is accepted while an ``ENABLE0`` write is in flight between ``reg_req`` and ``reg_ack``, and is taken before the core decodes the write. A later configuration write to another, idle log is refused, while the interface's accept condition counted only descriptors accepted before the enable write.
+     - minor
+     - The accept condition counts the descriptors accepted before the enable write's ``reg_ack``.
+     - the bench model's fence, at the ``reg_ack``
+   * - C3
+     - A configuration write falls after a record has retired or committed in the engine but before the host has taken its completion. The interface gave no outcome for that interval.
+     - minor
+     - The interface states that the outcome is free there.
+     - the bench model, which accepts either outcome there
+   * - C4
+     - A descriptor was taken before an enable write, and its payload never arrives (a framing error). Its entry never retires, so the fence refuses every configuration write until a core reset, which the interface only implied.
+     - minor
+     - The interface states it.
+     - not covered by a bench run

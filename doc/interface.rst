@@ -266,13 +266,13 @@ Every core register but READY is 0 after a core reset. Bits that the table does 
 
 A replica's credits may be loaded only while none of its work requests is outstanding or waiting to be issued, as after a core reset. The counter is 8 bits wide, so a load with requests outstanding wraps it when their completions return.
 
-A log's configuration (``BASE_LO``, ``BASE_HI`` and ``SIZE``) stays fixed from the cycle in which the reservation unit takes each of its descriptors until that append is rejected or its record commits, so the fetch-and-add, the record writes and the markers of an append all use the same ``BASE``, mask and ``SIZE``. A write to one of these registers is refused while any of the following holds:
+A log's configuration (``BASE_LO``, ``BASE_HI`` and ``SIZE``) stays fixed from the cycle in which the reservation unit takes a descriptor of the log while it is enabled with replica 0 in its mask until that append is rejected or its record commits, so the fetch-and-add, the record writes and the markers of an append all use the same ``BASE``, mask and ``SIZE``. The configuration of a disabled log may change while its descriptors wait for their rejections, which carry no address. A write to one of these registers is refused while any of the following holds:
 
 - the log is enabled,
 - a record of the log has been reserved and has not committed,
 - a descriptor of any log that the reservation unit took before the last write to ``ENABLE0`` or ``ENABLE1`` has not yet been reserved or rejected.
 
-Such a write is accepted once the log is disabled, every descriptor accepted on ``dma_desc`` before the last write to ``ENABLE0`` or ``ENABLE1`` has had its reserved or rejected completion, and every record of the log that was reserved has had a committed completion with a larger value. Records of a failed log never commit, so a log that failed with records reserved keeps its configuration until a core reset.
+Such a write is accepted once the log is disabled, every descriptor accepted on ``dma_desc`` before the ``reg_ack`` of the last write to ``ENABLE0`` or ``ENABLE1`` has had its reserved or rejected completion, and every record of the log that was reserved has had a committed completion with a larger value. Between the end of the conditions above and these completions, the outcome of the write is free (accepted or refused). A descriptor taken before an ``ENABLE0`` or ``ENABLE1`` write whose payload never arrives, as after a framing error, is never reserved or rejected, so every configuration write is then refused until a core reset. Records of a failed log never commit, so a log that failed with records reserved keeps its configuration until a core reset.
 
 A descriptor of a disabled log is rejected with reason 1. A log whose ``BASE_HI`` has not been written since the core reset has mask 0, and its descriptors are rejected with reason 1 even while its ``ENABLE`` bit is set. Appends of a failed log are rejected with reason 3.
 
