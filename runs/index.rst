@@ -47,6 +47,7 @@ R44       bench on RTL                not run     not run    not run    not run 
 R45       whole sign-off, A1 respin   +5.9        0          +5.9       0          0; A1 2    10,275         r43_config_fix
 R46       A0 release verdict          +5.9        0          +5.9       0          0          10,275         r43_config_fix
 R47       detailed placement (CI)     +82.3       0          +18.0      0 (trial)  not run    not measured   r43_config_fix
+R48       DRC draws of A0             not run     not run    not run    not run    0          not measured   r43_config_fix
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped. From R26 on, the DRC column of an A1 run gives the routing check's markers and, in brackets, the deck's in its windows.

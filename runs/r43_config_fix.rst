@@ -1,4 +1,4 @@
-R43 to R47: the configuration fix, its layout and sign-off
+R43 to R48: the configuration fix, its layout and sign-off
 ==========================================================
 
 Three register sequences that the interface accepted let a log's configuration change under appends in flight, or let a log without a usable mask stop the engine. A log disabled with records uncommitted could take a wider mask, and its records then waited for acknowledgments from replicas that never received them. A log disabled with records queued could take a new ``BASE``, and records reserved at the old ``BASE`` were written at the new one. A log enabled before its ``BASE_HI`` was written kept mask 0, and its appends were reserved, written nowhere and never scanned. In each case a full window then held retire for every log.
@@ -180,7 +180,19 @@ R47: CI
 
 ``.ci/run`` from a fresh clone of de7fabd with an empty HOME, on cores 8 to 14 (``LCE_CPUS=8-14 NUM_CORES=7``) beside R45, failed in ``make a1-netlist`` with the error above, after the A0 function checks, placement, the size check, ``signoff --early``, the flow check and its spoils had passed. From a fresh clone of c947832 it passed in 1,247 s: the A0 function checks (bench 16 of 16, coverage, mutants 30 of 30 and 20 of 20), placement (setup +82.3 ps and hold +18.0 ps at SS with ideal clocks, trial global route without overflow at 18.4% usage and 832,921 µm), the size of the netlist, ``signoff --early``, ``make flow-check``, ``make flow-check-fails``, ``make floorplan-fails``, and for A1 the function checks on the patched RTL, the size of its netlist and ``signoff --early`` on it.
 
+From a fresh clone of bae7f02 (the records of this page on top of the reverted route-repair change) with an empty HOME and the default eight threads on cores 0 to 7, beside three DRC draws, ``.ci/run`` passed in 1,143 s with the same figures.
+
+R48: DRC draws of A0
+--------------------
+
+``signoff run signoff/lce.toml -D flow=build/flow --only drc --seed N -j 2`` ran on R43's A0 database for seeds 1 to 3, side by side on cores 8 to 14, in 1,106 to 1,118 s each. Every draw ended in ``PASS drc`` with no judged marker. ``flow/drc_windows.py --gds build/flow/6_final.gds`` over the sign-off's draw and the three:
+
+::
+
+    distinct windows with the grid: 239 of 528
+    windows of build/flow/6_final.gds that hold V8: 465; drawn: 239; named by a draw but without V8 in the layout: 0
+
 Not run
 -------
 
-The DRC draws beyond the sign-off's own 106 windows (R37 and R40 for the earlier layout) were not repeated on R43's layout. ``make signoff`` did not run from an empty ``build/`` for this commit, and the A1 views (``make a1-views``) and the A1 release were not run.
+Further DRC draws of A0, and any of A1, whose routing is open. ``make signoff`` did not run from an empty ``build/`` for this commit, and the A1 views (``make a1-views``) and the A1 release were not run.

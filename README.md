@@ -38,7 +38,7 @@ Every A0 figure is from R45, the `make signoff` of commit de7fabd on the databas
 | layers through M1 | as A0 | start database | unchanged (`frozen` and `make a1-spare-check`) |
 | routing layers | signals to M7, grid on M8 and M9 | signals M2 to M7; M8 and M9 straps across the outline | as A0 |
 | routing | no marker | 0 markers, 749,291 µm of wire | **7 markers** (3 M3 shorts, 3 M2 minimum areas, 1 M2 corner spacing), 749,797 µm of wire; open |
-| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows) | **2 V1.M2.EN.2** at two of those pin vias; open |
+| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows; none in three further draws, which with it cover 239 of the 465 windows outside the notch, R48) | **2 V1.M2.EN.2** at two of those pin vias; open |
 | LVS | clean | passes | **2 shorts** from the same route; open |
 | power | from the workload | 94.8 mW at TT | 94.8 mW |
 | static IR drop | 3% per rail | 2.62% worst rail (VSS; VDD 2.23%) | 2.62% |
@@ -48,7 +48,7 @@ Every A0 figure is from R45, the `make signoff` of commit de7fabd on the databas
 
 Release 1.0 (commit a931968, run R39) holds the A0 and A1 databases of the RTL before 9185f03, which lets a log's configuration change under appends in flight (*Enkhuizen-LCE interface*, section "Registers", gives the rule that holds now). It is superseded and is not rebuilt by the current commit.
 
-For the current RTL, the release run of A0 (R46, `signoff run signoff/lce.toml --release` on R45's databases and record) ended in **SIGNOFF PASS lce**. A1 has no release: its sign-off has the open items of `signoff/pending`, so `make release`, which judges both levels, fails on A1. R45 reused the stages of R43, so no `make signoff` of the current commit has yet run from an empty `build/`. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of c947832 with an empty HOME in 1,247 s beside R45 (R47). The commits after c947832 change records, documents and one route-repair change that was tried and reverted (b6f53cf, e51d511), and none of them changes an input of the build.
+For the current RTL, the release run of A0 (R46, `signoff run signoff/lce.toml --release` on R45's databases and record) ended in **SIGNOFF PASS lce**. A1 has no release: its sign-off has the open items of `signoff/pending`, so `make release`, which judges both levels, fails on A1. R45 reused the stages of R43, so no `make signoff` of the current commit has yet run from an empty `build/`. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of c947832 with an empty HOME in 1,247 s beside R45, and from a fresh clone of bae7f02 in 1,143 s (R47). The commits after c947832 change records, documents and one route-repair change that was tried and reverted (b6f53cf, e51d511), and none of them changes an input of the build.
 
 No script or patch of an earlier ECO or metal change is left unused: the A1 respin (`eco/a1`, `flow/a1_rewire.tcl`) runs on the new database, and the flow's repair and swap stages are part of `make final`.
 
@@ -112,7 +112,7 @@ R45's `make signoff` ran these on the A0 databases of its sign-off: flow-check (
 
 - A1 is not signed off (R45). The respin routes its changed nets in a scratch session that holds every other net as special wiring, and that router does not see the 20 nm corner-to-corner rule of M2 and M3 against held wires, nor a kept pin via's pad against a held wire. Blockages over each round's markers, and a kept pad's A0 M2 given back where a marker meets it, closed R34 and R36, but on R43's layout six rounds left 7 markers: two new nets on adjacent input pins of one spare NOR2, a moved pin whose A0 segment ran on to its old driver, and a tie net (`signoff/pending`). The stage keeps its round with the fewest markers and does not stop on them, so sign-off's routing check judges the result.
 - No `make signoff` of the current commit has run from an empty `build/`. R43 built A0 in one clone, first at 9185f03 and then at b2288de, 2f8afcf and de7fabd, whose route-repair changes restarted it from that stage, and R45 reused those stages.
-- The DRC deck runs on a sample of the die's windows (106 of 528). The further draws of R37 and R40 were of the earlier layout, so R43's layout is judged on the sign-off's draw alone. A marker in a window that no draw took is not seen.
+- The DRC deck runs on a sample of the die's windows (106 of 528). On R43's layout the sign-off's draw and three further draws (R48) cover 239 of the 465 windows outside the notch; the 19 draws of R37 and R40 were of the earlier layout. A marker in a window that no draw took is not seen.
 - A configuration write is refused until the reservation table has retired every entry popped before the last write to `ENABLE0` or `ENABLE1`, whatever its log, so software that enables one log while others carry traffic can see `reg_err` on another log's configuration for a fetch-and-add round trip. The bench cannot see when the reservation unit takes a descriptor, so its model leaves that outcome free, and no test isolates the fence.
 - The bounds of `xport_cpl_ready` and of the failed flag while logs fail (11 cycles, T + 14) are derived from the RTL and were never reached in simulation. The bench applies the 11-cycle bound within 14 cycles of a failed completion on `xport_cpl`, and not after a failed fetch-and-add, whose log fails only when its rejection retires, so such a case would be reported against the 4-cycle bound.
 - Where synthesis folds a credit compare into a wider gate, the A1 rewire finds it as an AND or OR gate that takes both of its terms (R43's netlist: replicas 1 and 2). Another synthesis can map it in a way that neither rule finds, and the rewire then stops; the sign-off's RTL comparison of the A1 layout judges what it builds.
