@@ -192,9 +192,9 @@ bits        field         meaning
 
 The transport returns exactly one completion for every work request, and completes the requests of one replica in the order in which they were issued. Completions of different replicas interleave freely.
 
-``xport_cpl_ready`` drops only while an acknowledgment waits for its bitmap memory. While a completion waits, it is low for at most 4 consecutive cycles, or for at most 11 when logs fail in those cycles, because a commit scan of a log that has just failed is abandoned and the next scan can follow it at once. It never waits on the window, the host completion queue or the credits.
+``xport_cpl_ready`` drops only while an acknowledgment waits for its bitmap memory. While a completion waits, it is low for at most 5 consecutive cycles (the acknowledgment's bitmap write, the context write of a configuration register access and a three-cycle commit scan), or for at most 12 when logs fail in those cycles, because a commit scan of a log that has just failed is abandoned and the next scan can follow it at once. It never waits on the window, the host completion queue or the credits.
 
-Every accepted completion of a replica whose credits are loaded returns one credit. A successful record write sets the record's bit for its replica. A failed record write or marker sets no bit, marks the log failed, and causes one ``FAILED`` host completion for the log. A failed log never commits again until a core reset. When a failed record write or marker is transferred in core cycle T with no acknowledgment waiting ahead of it in the engine, a ``FAILED0`` or ``FAILED1`` read whose ``reg_req`` rises after cycle T + 3 shows the log failed, and a descriptor of the log accepted after cycle T + 3 is rejected with reason 3 unless the log is disabled. Acknowledgments waiting ahead of it add the cycles for which ``xport_cpl_ready`` can be low, so T + 3 becomes T + 7, or T + 14 when other logs fail in those cycles. A failed fetch-and-add rejects its append and marks the log failed when that append's rejection is issued, so records of the log reserved before it may still commit.
+Every accepted completion of a replica whose credits are loaded returns one credit. A successful record write sets the record's bit for its replica. A failed record write or marker sets no bit, marks the log failed, and causes one ``FAILED`` host completion for the log. A failed log never commits again until a core reset. When a failed record write or marker is transferred in core cycle T with no acknowledgment waiting ahead of it in the engine, a ``FAILED0`` or ``FAILED1`` read whose ``reg_req`` rises after cycle T + 3 shows the log failed, and a descriptor of the log accepted after cycle T + 3 is rejected with reason 3 unless the log is disabled. Acknowledgments waiting ahead of it add the cycles for which ``xport_cpl_ready`` can be low, so T + 3 becomes T + 8, or T + 15 when other logs fail in those cycles. A failed fetch-and-add rejects its append and marks the log failed when that append's rejection is issued, so records of the log reserved before it may still commit.
 
 Host completions
 ----------------
@@ -305,7 +305,7 @@ A ``STATUS`` read returns the flag in bit 2 as it stands when the read is decode
 
 A ``STATUS`` read whose ``reg_req`` rises after a ``REJECTED`` completion with reason 0 has been transferred on ``host_cpl`` returns bit 2 set, unless a write that clears it was acknowledged after the descriptor of that append was accepted on ``dma_desc``. A rejection retires before its completion reaches ``host_cpl`` and may wait in the host completion queue, so a completion that the host takes after a clearing write may belong to a rejection that the write has already cleared. A testbench that expects bit 2 to read 0 after a clear must therefore have no append waiting for its reserved or rejected completion between the clearing write and the read.
 
-An access that begins in the first ``mgmt_clk`` cycle after ``rst_n`` rises ends with ``reg_err``, ``reg_rdata`` 0 and no effect, like every core register access before ``STATUS.READY``. The first ``STATUS`` read after ``READY`` returns 0x1. An access whose ``reg_req`` rises k ``mgmt_clk`` cycles after ``mgmt_rst_n`` rises, for any k of 0 or more, is answered without error once the management side has left its reset, within 40 + max(0, 4 - k) ``mgmt_clk`` cycles of ``reg_req``, so within 44 cycles of the rise. A ``STATUS`` read then returns ``OVERRUN`` as it stood before the management reset, or set if a rejection for end of log retired during it, and a write of 1 to bit 2 clears it. If the reset abandoned an access to a core register, a new core register access can also wait for the rest of that access in the core.
+An access that begins in the first ``mgmt_clk`` cycle after ``rst_n`` rises ends with ``reg_err``, ``reg_rdata`` 0 and no effect, like every core register access before ``STATUS.READY``. The first ``STATUS`` read after ``READY`` returns 0x1. An access whose ``reg_req`` rises k ``mgmt_clk`` cycles after ``mgmt_rst_n`` rises, for any k of 0 or more, is answered without error once the management side has left its reset, within 40 + max(0, 4 - k) ``mgmt_clk`` cycles of ``reg_req``, so within 44 cycles of the rise for k up to 4. A ``STATUS`` read then returns ``OVERRUN`` as it stood before the management reset, or set if a rejection for end of log retired during it, and a write of 1 to bit 2 clears it. If the reset abandoned an access to a core register, a new core register access can also wait for the rest of that access in the core, which adds at most max(0, 30 - k) cycles, because the abandoned access ends in the core within 40 cycles of its own ``reg_req`` and the reset lasts at least 10 cycles.
 
 Requests that meet
 ------------------

@@ -16,11 +16,11 @@ module lce_tb;
   // the clear writes each of the 64 context rows, so the ports cannot open sooner
   localparam int CLEAR_MIN = 60;
   localparam int CLEAR_MAX = 200;
-  localparam int CPL_READY_LOW_MAX = 4;
-  localparam int CPL_READY_LOW_FAILING_MAX = 11;
-  // a longer wait is allowed when it starts within 14 cycles of a completion with the error bit, since a failed
-  // write or marker transferred in cycle T has failed its log by T + 14
-  localparam int FAILURE_CYCLES = 14;
+  localparam int CPL_READY_LOW_MAX = 5;
+  localparam int CPL_READY_LOW_FAILING_MAX = 12;
+  // a longer wait is allowed when it starts within 15 cycles of a completion with the error bit, since a failed
+  // write or marker transferred in cycle T has failed its log by T + 15
+  localparam int FAILURE_CYCLES = 15;
   localparam int REG_MGMT_CYCLES = 3;
   localparam int REG_CORE_CYCLES = 40;
   localparam int MARKER_LATENCY = 9;

@@ -114,7 +114,7 @@ R45's `make signoff` ran these on the A0 databases of its sign-off: flow-check (
 - No `make signoff` of the current commit has run from an empty `build/`. R43 built A0 in one clone, first at 9185f03 and then at b2288de, 2f8afcf and de7fabd, whose route-repair changes restarted it from that stage, and R45 reused those stages.
 - The DRC deck runs on a sample of the die's windows (106 of 528). On R43's layout the sign-off's draw and three further draws (R48) cover 239 of the 465 windows outside the notch; the 19 draws of R37 and R40 were of the earlier layout. A marker in a window that no draw took is not seen.
 - A configuration write is refused until the reservation table has retired every entry popped before the last write to `ENABLE0` or `ENABLE1`, whatever its log, so software that enables one log while others carry traffic can see `reg_err` on another log's configuration for a fetch-and-add round trip. The bench cannot see when the reservation unit takes a descriptor, so its model leaves that outcome free, and no test isolates the fence.
-- The bounds of `xport_cpl_ready` and of the failed flag while logs fail (11 cycles, T + 14) are derived from the RTL and were never reached in simulation. The bench applies the 11-cycle bound within 14 cycles of a failed completion on `xport_cpl`, and not after a failed fetch-and-add, whose log fails only when its rejection retires, so such a case would be reported against the 4-cycle bound.
+- The bounds of `xport_cpl_ready` and of the failed flag while logs fail (12 cycles, T + 15) are derived from the RTL and were never reached in simulation. The bench applies the 12-cycle bound within 15 cycles of a failed completion on `xport_cpl`, and not after a failed fetch-and-add, whose log fails only when its rejection retires, so such a case would be reported against the 5-cycle bound. No bench run of R44 waited longer than 4 cycles, so the fifth cycle, in which a configuration register's context write delays a commit scan, is not exercised, and the added wait of at most max(0, 30 - k) cycles for a core register access after a management reset is derived only.
 - Where synthesis folds a credit compare into a wider gate, the A1 rewire finds it as an AND or OR gate that takes both of its terms (R43's netlist: replicas 1 and 2). Another synthesis can map it in a way that neither rule finds, and the rewire then stops; the sign-off's RTL comparison of the A1 layout judges what it builds.
 - The route-repair stage checks each round with the router's DRC only inside each rerouted net's pin box widened by 5 µm. A wire that detours beyond that box is judged by sign-off's routing check alone.
 - The detailed route stops after its seventh pass, since the eighth once grew past the machine's memory; the route-repair stage reroutes the nets of the markers that remain.
