@@ -83,13 +83,21 @@ $(A1_FLOW)/$(1).odb: $(A1_FLOW)/keys/$(1).key
 endef
 
 # The A0 database is no prerequisite, so that the respin never starts a rebuild of the A0 stages.
+# Spare gates with an input pin that cannot rise from M2 in the start route are not taken.
+A1_START_DEF = $(basename $(A1_START)).def
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+A1_ACCESS_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 $(A1_FLOW)/keys/6_1_rewire.key: FORCE
 	@test -f $(A1_START) || { echo "$(A1_START) does not exist"; exit 1; }
-	$(call content_key,$(A1_START) flow/a1_rewire.tcl flow/scan_procs.tcl,$(NUM_CORES))
+	@test -f $(A1_START_DEF) || { echo "$(A1_START_DEF) does not exist"; exit 1; }
+	$(call content_key,$(A1_START) $(A1_START_DEF) flow/a1_rewire.tcl flow/scan_procs.tcl flow/a1_spare_access.py \
+		flow/route_def_wires.py,$(NUM_CORES))
 
 $(A1_FLOW)/6_1_rewire.odb: $(A1_FLOW)/keys/6_1_rewire.key
-	@mkdir -p $(A1_FLOW)/logs
+	@mkdir -p $(A1_FLOW)/logs $(A1_REPORTS)
+	$(PYTHON_EXE) flow/a1_spare_access.py $(A1_START_DEF) $(A1_REPORTS)/a1_spare_access.txt $(A1_ACCESS_LEFS)
 	set -o pipefail; LCE_INPUT=$(A1_START) LCE_OUTPUT=$@ LCE_REPORTS=$(A1_REPORTS) \
+		LCE_SPARE_BLOCKED=$(A1_REPORTS)/a1_spare_access.txt \
 		$(OPENROAD_RUN) flow/a1_rewire.tcl 2>&1 | tee $(A1_FLOW)/logs/6_1_rewire.log
 	@test -f $@
 

@@ -191,6 +191,19 @@ proc is_free {inst kind tie} {
     return 1
 }
 
+# spare cells with a trapped input pin (flow/a1_spare_access.py), each line a name and its reason
+set blocked {}
+if {[info exists ::env(LCE_SPARE_BLOCKED)]} {
+    set stream [open $::env(LCE_SPARE_BLOCKED)]
+    while {[gets $stream line] >= 0} {
+        if {[string trim $line] ne ""} {
+            dict set blocked [lindex [split $line " "] 0] 1
+        }
+    }
+    close $stream
+    puts "[dict size $blocked] spare cells have a trapped input pin and are not taken"
+}
+
 set taken {}
 set masters {nor2 NOR2x1_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L inv INVx1_ASAP7_75t_L flop DFFHQNx1_ASAP7_75t_L}
 proc take {kind point} {
@@ -212,7 +225,8 @@ proc take {kind point} {
         set index [lindex $item 0]
         if {![dict exists $clusters $index $kind]} continue
         foreach inst [dict get $clusters $index $kind] {
-            if {[dict exists $taken [$inst getName]] || ![is_free $inst $kind [dict get $ties $index]]} continue
+            if {[dict exists $taken [$inst getName]] || [dict exists $::blocked [$inst getName]]
+                    || ![is_free $inst $kind [dict get $ties $index]]} continue
             if {$kind eq "flop" && [clock_domain $inst] ne "clk"} continue
             dict set taken [$inst getName] $index
             return $inst
@@ -245,10 +259,44 @@ proc new_net {name} {
     return [odb::dbNet_create $::block [escaped $name]]
 }
 
+# distance from a pin to the nearest other pin of a net
+proc pin_reach {iterm net} {
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best -1
+    foreach other [$net getITerms] {
+        if {[$other getInst] eq [$iterm getInst]} continue
+        set box [$other getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+        }
+    }
+    return [expr {$best < 0 ? 0 : $best}]
+}
+
 # the free spare of a kind nearest to the given cells, with every signal pin connected
+# The inputs of a NAND2 or NOR2 are swapped where each net then has a shorter reach to its nearest pin, so
+# that a net leaves on the side it goes to (run R49: the net on a NOR2's left pin crossed the right pin's
+# pad towards its loads in every round).
 proc connect_spare {change kind near connections} {
     global used
     set inst [take $kind [centre $near]]
+    if {!$::netlist_mode && $kind in {nand2 nor2}} {
+        set a [dict get $connections A]
+        set b [dict get $connections B]
+        set pin_a [$inst findITerm A]
+        set pin_b [$inst findITerm B]
+        set kept [expr {[pin_reach $pin_a $a] + [pin_reach $pin_b $b]}]
+        set swapped [expr {[pin_reach $pin_a $b] + [pin_reach $pin_b $a]}]
+        if {$swapped < $kept} {
+            dict set connections A $b
+            dict set connections B $a
+            set dbu [$::block getDbUnitsPerMicron]
+            puts "[$inst getName]: inputs swapped, reach [expr {double($swapped) / $dbu}] um in place of [expr {double($kept) / $dbu}] um"
+        }
+    }
     dict for {pin net} $connections {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {

@@ -69,6 +69,20 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# a held net that a round may route again: a signal net between cells, with no clock pin, block or port
+proc movable_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set nets {}
 if {$hold_others} {
     set stream [open $::env(LCE_NETS)]
@@ -84,6 +98,22 @@ if {$hold_others} {
     }
 }
 puts "nets to route again: [llength $nets]"
+# nets that the metal-only respin may route: the changed nets and those that join them in a round
+set changed $nets
+
+# changed nets by the spare cluster whose cells they reach
+set cluster_nets {}
+foreach name $changed {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[regexp {^spare_(\d+)_} [[$iterm getInst] getName] -> index]} {
+            if {![dict exists $cluster_nets $index] || $name ni [dict get $cluster_nets $index]} {
+                dict lappend cluster_nets $index $name
+            }
+        }
+    }
+}
 set clean [expr {[llength $nets] == 0}]
 if {$clean} {
     file copy -force $::env(LCE_INPUT) $output
@@ -95,9 +125,11 @@ if {$clean} {
 # router's own check within 5 um of each routed net's pins. The next round starts from this round's
 # result, gets a routing blockage over each marker that touches a routed net, widened by 40 nm, on the
 # marker's layer, and routes again only the routed nets of those markers. Routing the other nets of a
-# marker too did not converge (run R43: each round moved the corner spacings to further held nets).
+# marker too did not converge in the repair of a full route (run R43: each round moved the corner
+# spacings to further held nets). The metal-only respin, whose rounds can route some held nets again
+# (below), gets two more rounds.
 set input $::env(LCE_INPUT)
-set rounds 6
+set rounds [expr {$hold_others ? 8 : 6}]
 set blockage_file $work/blockages.txt
 close [open $blockage_file w]
 # A kept pin via whose M2 pad lies in a corner-spacing or minimum-area marker gets back, in the next round,
@@ -109,6 +141,7 @@ set pad_segment_file $work/pad_segments.txt
 close [open $pad_patch_file w]
 set pad_patch_count 0
 set patched_pads {}
+set changed_markers {}
 set best_count -1
 for {set round 1} {!$clean && $round <= $rounds} {incr round} {
     set list_file $work/round_${round}_nets.txt
@@ -135,7 +168,7 @@ for {set round 1} {!$clean && $round <= $rounds} {incr round} {
         if {$kind ne "pad"} {
             error "unread line in $scratch/pads.txt: $line"
         }
-        lappend pad_boxes [list $x $y [list $x1 $y1 $x2 $y2]]
+        lappend pad_boxes [list $x $y [list $x1 $y1 $x2 $y2] $owner]
     }
     close $stream
 
@@ -190,6 +223,8 @@ close $out
     set seen {}
     set seen_touching {}
     set blocked 0
+    set joined {}
+    set crowded {}
     foreach marker [read_markers $check_report 1000] {
         lassign $marker type layer box marker_nets
         if {[dict exists $seen [list $type $layer $box]]} continue
@@ -208,7 +243,7 @@ close $out
             lassign $box x1 y1 x2 y2
             set stream [open $pad_patch_file a]
             foreach pad $pad_boxes {
-                lassign $pad x y pad_box
+                lassign $pad x y pad_box owner
                 lassign $pad_box px1 py1 px2 py2
                 if {max($x1, $px1) <= min($x2, $px2) && max($y1, $py1) <= min($y2, $py2)
                         && ![dict exists $patched_pads "$x $y"]} {
@@ -220,6 +255,57 @@ close $out
                 }
             }
             close $stream
+        }
+        # Metal-only respin: a marker between changed nets alone gets no blockage, since the blockage would
+        # also take the room that those nets' pins need, and they are all routed again (run R45: an M2 short
+        # of two new nets on adjacent spare pins blocked both pins' own M2 track, and later rounds shorted
+        # them to held M3 wires). If such a marker comes back, the held signal nets with M2 or M3 within
+        # 100 nm of it are routed again too, since the pins there have no free track. A marker at a kept
+        # pin via's pad, which no round can move, whose pad patch is already given, routes its held signal
+        # nets again too. Only nets between cells join.
+        set held_nets {}
+        foreach net $marker_nets {
+            if {$net ni $changed} {
+                lappend held_nets $net
+            }
+        }
+        if {!$patched && $hold_others && ![llength $held_nets]} {
+            set key [list $type $layer $box]
+            if {[dict exists $changed_markers $key]} {
+                lassign $box x1 y1 x2 y2
+                lappend crowded [list [expr {$x1 - 100}] [expr {$y1 - 100}] [expr {$x2 + 100}] [expr {$y2 + 100}]]
+                puts "round $round: the marker of round [dict get $changed_markers $key] came back; the held nets around it will be routed again too"
+            } else {
+                dict set changed_markers $key $round
+                puts "round $round: no blockage, the marker's nets are all routed again"
+            }
+            set patched 1
+        }
+        if {!$patched && $hold_others} {
+            set movable {}
+            foreach net $held_nets {
+                if {[movable_net $net]} {
+                    lappend movable $net
+                }
+            }
+            set at_pad 0
+            lassign $box x1 y1 x2 y2
+            foreach pad $pad_boxes {
+                lassign $pad x y pad_box owner
+                lassign $pad_box px1 py1 px2 py2
+                if {$owner in $marker_nets && max($x1, $px1) <= min($x2, $px2) && max($y1, $py1) <= min($y2, $py2)} {
+                    set at_pad 1
+                }
+            }
+            if {$at_pad && [llength $movable] == [llength $held_nets]} {
+                foreach net $movable {
+                    if {$net ni $joined} {
+                        lappend joined $net
+                    }
+                }
+                puts "round $round: the marker lies at a kept pin via's pad; [join $movable {, }] will be routed again too"
+                set patched 1
+            }
         }
         if {!$patched} {
             lassign $box x1 y1 x2 y2
@@ -245,10 +331,72 @@ close $out
         break
     }
     # the routed nets outside the markers keep this round's wiring
+    # held nets with M2 or M3 shapes or their vias at crowded markers
+    if {[llength $crowded]} {
+        set stream [open $scratch/held.txt]
+        set current ""
+        while {[gets $stream line] >= 0} {
+            set fields [split $line " "]
+            switch [lindex $fields 0] {
+                net {
+                    set current [lindex $fields 1]
+                    continue
+                }
+                rect {
+                    lassign $fields kind layer x1 y1 x2 y2
+                    if {$layer ni {M2 M3}} continue
+                }
+                via {
+                    lassign $fields kind name x1 y1
+                    if {![regexp {^VIA(12|23|34)} $name]} continue
+                    set x2 $x1
+                    set y2 $y1
+                }
+                default continue
+            }
+            foreach area $crowded {
+                lassign $area ax1 ay1 ax2 ay2
+                if {max($x1, $ax1) <= min($x2, $ax2) && max($y1, $ay1) <= min($y2, $ay2)} {
+                    if {$current ni $joined && $current ni $changed && [movable_net $current]} {
+                        lappend joined $current
+                        puts "round $round: $current is held at a crowded marker and will be routed again too"
+                    }
+                    break
+                }
+            }
+        }
+        close $stream
+    }
+    foreach net $joined {
+        if {$net ni $changed} {
+            lappend changed $net
+        }
+    }
+
     set again {}
-    foreach net $touching {
-        if {$net in $nets} {
+    foreach net [concat $touching $joined] {
+        if {($net in $nets || ($hold_others && $net in $changed)) && $net ni $again} {
             lappend again $net
+        }
+    }
+    # A changed net routed again takes the other changed nets of its spare clusters along, since the
+    # router does not check the corner rule against their wiring while they are held (run R49: two
+    # corner spacings between a tie net and a new net came back in every second round).
+    if {$hold_others} {
+        foreach index [dict keys $cluster_nets] {
+            set members [dict get $cluster_nets $index]
+            set hit 0
+            foreach net $members {
+                if {$net in $again} {
+                    set hit 1
+                }
+            }
+            if {!$hit} continue
+            foreach net $members {
+                if {$net ni $again} {
+                    lappend again $net
+                }
+            }
         }
     }
     puts "round $round: $blocked routing blockages, [llength $again] nets to route again"
