@@ -3,7 +3,7 @@ Enkhuizen-LCE integration notes
 
 Enkhuizen-LCE (block ``lce``) is the replicated-log append and commit engine of one 400G port of the storage RDMA NIC. It is delivered as one flat hard block in the ASAP7 PDK, with 16 fakeram macros, an L-shaped outline and a notch in its north-east corner that the transport engine's retransmission buffer fills. This manual gives what the NIC top needs to place, connect, time and feed the block. Ports and registers are defined in *Enkhuizen-LCE interface*, and the floorplan and power grid are derived in *Enkhuizen-LCE design specification*, sections "Floorplan" and "Layers and power grid".
 
-Figures name the run that produced them. Those below are of the released A0 database, built by R43 and signed off and released by R45 and R46: the pin table and the clock latencies over every clock pin from ``make integration-figures`` on that database, with the parasitics of its sign-off run, and the port-register clock figures and the static drop from that sign-off run itself. The A1 respin keeps A0's outline, pins, clock tree and grid. Its database of R45 is not signed off, and its figures are not given here. The comparison of the sign-off's and the flow's drop analyses in the section "Supply" was run on the database of R14, an earlier build with the same outline, grid and feed points, and says so where it is used. The README lists which level is signed off and what is open.
+Figures name the run that produced them. Those below are of the released A0 database, built by R43 and signed off and released by R45 and R46: the pin table and the clock latencies over every clock pin from ``make integration-figures`` on that database, with the parasitics of its sign-off run, and the port-register clock figures and the static drop from that sign-off run itself. The A1 respin keeps A0's outline, pins, clock tree and grid. Its database of R50 is signed off by R51, whose port-register skew of ``clk`` in func at SS (29.5 ps), worst clock-pin slew at TT (34.2 ps) and static drop equal A0's figures below, and its other figures are not given here. The comparison of the sign-off's and the flow's drop analyses in the section "Supply" was run on the database of R14, an earlier build with the same outline, grid and feed points, and says so where it is used. The README lists which level is signed off and what is open.
 
 Outline and abutment
 --------------------
@@ -286,7 +286,7 @@ The sign-off analysis feeds each strap under a pad at three points, at the bump'
 Static drop
 ~~~~~~~~~~~
 
-The block's share of the static drop is 3% of each rail, 21 mV at 0.7 V. At the workload's power of 94.8 mW at TT, the sign-off run of R45 gives 15.6 mV (2.23%) on VDD, worst at ``clkbuf_6_43_0_clk_regs`` at (22.41, 208.17), and 18.4 mV (2.62%) on VSS, worst at the clock buffer of ``u_desc_fifo.u_ram_lo`` at (44.037, 231.12), so the two rails together use 34.0 mV between the supplies of the worst cells. A1's sign-off run (R45) gives the same figures at the same places. VSS keeps only 2.6 mV of its share and VDD 5.4 mV, so the sign-off result does not survive a missing bump or a series resistance of that order in any bump. The power includes 32 mW of estimates for the macros, 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, added to their Liberty power.
+The block's share of the static drop is 3% of each rail, 21 mV at 0.7 V. At the workload's power of 94.8 mW at TT, the sign-off run of R45 gives 15.6 mV (2.23%) on VDD, worst at ``clkbuf_6_43_0_clk_regs`` at (22.41, 208.17), and 18.4 mV (2.62%) on VSS, worst at the clock buffer of ``u_desc_fifo.u_ram_lo`` at (44.037, 231.12), so the two rails together use 34.0 mV between the supplies of the worst cells. A1's sign-off run (R51) gives the same figures at the same places. VSS keeps only 2.6 mV of its share and VDD 5.4 mV, so the sign-off result does not survive a missing bump or a series resistance of that order in any bump. The power includes 32 mW of estimates for the macros, 2.5 mW for each fakeram_256x128 and 1.5 mW for each other macro, added to their Liberty power.
 
 Sign-off and the flow's own analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

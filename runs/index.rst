@@ -48,6 +48,11 @@ R45       whole sign-off, A1 respin   +5.9        0          +5.9       0       
 R46       A0 release verdict          +5.9        0          +5.9       0          0          10,275         r43_config_fix
 R47       detailed placement (CI)     +82.3       0          +18.0      0 (trial)  not run    not measured   r43_config_fix
 R48       DRC draws of A0             not run     not run    not run    not run    0          not measured   r43_config_fix
+R49       A1 route trials             not run     not run    not run    0          2, 1, 0    10,275         r49_a1_respin
+R50       A1 layout of 57f663c        +5.9        0          +5.9       0          not run    10,275         r49_a1_respin
+R51       A1 sign-off                 +5.9        0          +5.9       0          0 (0)      10,275         r49_a1_respin
+R52       release verdicts            +5.9        0          +5.9       0          0          10,275         r49_a1_respin
+R53       detailed placement (CI)     +82.3       0          +18.0      0 (trial)  not run    not measured   r49_a1_respin
 ========  ==========================  ==========  =========  =========  =========  =========  =============  =================
 
 Slack is at SS for setup and hold, with ideal clocks before the clock tree. R06 gives global-route slack, and R08 the sign-off's extracted slack, whose hold figure is in capture and shift. R08's DRC count is the router's markers; the deck's count is in its record. Cell area counts standard cells without macros. R04's DRC count is the router's after its second pass, on a trial database that it stopped. From R26 on, the DRC column of an A1 run gives the routing check's markers and, in brackets, the deck's in its windows.

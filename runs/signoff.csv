@@ -26,8 +26,8 @@ lce_a1,exceptions,17
 lce_a1,hold_slack_ns,0.005866
 lce_a1,max_delays_ns,11.176
 lce_a1,period_ns,1.176
-lce_a1,power_mw,94.7851
-lce_a1,setup_slack_ns,0.005914
+lce_a1,power_mw,94.7852
+lce_a1,setup_slack_ns,0.005915
 lce_a1,synth_cells,63652
 lce_a1,timed_endpoints,70738
-lce_a1,wire_length_um,749797
+lce_a1,wire_length_um,749883

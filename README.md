@@ -4,7 +4,7 @@ Enkhuizen-LCE is the replicated-log append and commit engine of one 400G port of
 
 ![routed layout of A0, run R43](runs/r43_routed.png)
 
-A0 is signed off by the command, and A1 is not. The RTL changed at commit 9185f03, so A0 was laid out again from synthesis (R43) and the A1 respin was run on the new database. R45 is `make signoff` of commit de7fabd on R43's database, whose flow ran on eight pinned threads: **SIGNOFF PASS lce** (28 passed), every check of the project's own and the Murphi models passed, and the release run of A0 (R46) ended in **SIGNOFF PASS lce** (29 passed, the record among them). The A1 respin, built after commit c947832 let the rewire find the new netlist's credit compares, leaves 7 routing markers at the overrun change's spare NOR2, at one moved compare pin and at one spare cluster's tie net, and its sign-off ends in **SIGNOFF FAIL lce_a1** (26 passed; routing, DRC and LVS failed, from the same route). Those items stand in `signoff/pending`. The sign-off is the machine's `signoff` command; only its SIGNOFF PASS signs a level off.
+Both levels are signed off by the command. The RTL changed at commit 9185f03, so A0 was laid out again from synthesis (R43). R45, the `make signoff` of commit de7fabd on that database, ended in **SIGNOFF PASS lce** (28 passed), with every check of the project's own and the Murphi models passed, but its A1 respin left 7 routing markers. Commit 57f663c changed how the respin picks its spare gates and how its route rounds treat markers between changed nets (R49). On R43's unchanged A0 database, `make a1-layout` of that commit routed the changed nets with no marker (R50), and the recording sign-off run of A1 ended in **SIGNOFF PASS lce_a1** (29 passed, R51). The release runs of that commit ended in **SIGNOFF PASS lce** (29 passed) and **SIGNOFF PASS lce_a1** (30 passed, R52). The A0 route-repair stage, whose script that commit also changed, ran again and wrote a database identical to R43's byte for byte, so R45's sign-off of A0 holds for it. The sign-off is the machine's `signoff` command, and only its SIGNOFF PASS signs a level off.
 
 ## RTL freeze
 
@@ -12,9 +12,9 @@ The RTL of A0 is frozen at commit 9185f03. A later RTL change needs a reason fro
 
 ## Targets and results
 
-Every A0 figure is from R45, the `make signoff` of commit de7fabd on the database that R43 built, and its release run R46. The A1 column is from R45's sign-off run of the A1 respin, which is not signed off. Where a row names another run, that measure is not part of `make signoff` and the database it read is the same.
+Every A0 figure is from R45, the `make signoff` of commit de7fabd on the database that R43 built. The A1 column is from R51, the recording sign-off run of R50's respin at commit 57f663c, and from the project's own A1 checks on it. Where a row names another run, that measure is not part of `make signoff` and the database it read is the same.
 
-| target | required | A0 (R45) | A1 (R45) |
+| target | required | A0 (R45) | A1 (R51) |
 |---|---|---|---|
 | core clock, SS | 1.176 ns (850 MHz) | setup +5.9 ps (sign-off, extracted) | +5.9 ps |
 | hold, every mode at SS, TT and FF | met | +5.9 ps at FF, +12.3 ps at TT, +23.4 ps at SS | +5.9 ps at FF, +12.3 ps at TT, +23.4 ps at SS |
@@ -34,21 +34,21 @@ Every A0 figure is from R45, the `make signoff` of commit de7fabd on the databas
 | utilization outside macros, halos and notch | 50% | 49.9% at placement, 56.0% after routing | as A0 |
 | outline | at most 52,000 µm² | 51,920 µm² (220 by 236 µm, L) | as A0 |
 | size | about 64,000 cells (corrected plan) | 63,632 at synthesis, 73,953 placed with scan, tree and repair | 63,652 in its netlist, 73,953 placed, no cell added |
-| spare cells per change | fewer than 30 | 67 complete clusters placed (`make layout-check`) | credit 6, overrun 14 (`make a1-spare-check`) |
+| spare cells per change | fewer than 30 | 67 complete clusters placed (`make layout-check`) | credit 6, overrun 14 (`make a1-spare-check`, R51) |
 | layers through M1 | as A0 | start database | unchanged (`frozen` and `make a1-spare-check`) |
 | routing layers | signals to M7, grid on M8 and M9 | signals M2 to M7; M8 and M9 straps across the outline | as A0 |
-| routing | no marker | 0 markers, 749,291 µm of wire | **7 markers** (3 M3 shorts, 3 M2 minimum areas, 1 M2 corner spacing), 749,797 µm of wire; open |
-| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows; none in three further draws, which with it cover 239 of the 465 windows outside the notch, R48) | **2 V1.M2.EN.2** at two of those pin vias; open |
-| LVS | clean | passes | **2 shorts** from the same route; open |
+| routing | no marker | 0 markers, 749,291 µm of wire | 0 markers, 749,883 µm of wire |
+| DRC | no class beyond a stock block's | passes (no marker in the deck's 106 windows; none in three further draws, which with it cover 239 of the 465 windows outside the notch, R48) | passes (the deck's 106 windows) |
+| LVS | clean | passes | passes |
 | power | from the workload | 94.8 mW at TT | 94.8 mW |
 | static IR drop | 3% per rail | 2.62% worst rail (VSS; VDD 2.23%) | 2.62% |
-| A1 function | bench on the A1 RTL, model under the A1 rule | not applicable | 12 of 12 runs, coverage and mutants pass (R47, CI); model: no error (R45) |
+| A1 function | bench on the A1 RTL, model under the A1 rule | not applicable | 12 of 12 runs, coverage and mutants pass (R51; CI of 57f663c, R53); model: no error (R45) |
 
 ## Release
 
 Release 1.0 (commit a931968, run R39) holds the A0 and A1 databases of the RTL before 9185f03, which lets a log's configuration change under appends in flight (*Enkhuizen-LCE interface*, section "Registers", gives the rule that holds now). It is superseded and is not rebuilt by the current commit.
 
-For the current RTL, the release run of A0 (R46, `signoff run signoff/lce.toml --release` on R45's databases and record) ended in **SIGNOFF PASS lce**. A1 has no release: its sign-off has the open items of `signoff/pending`, so `make release`, which judges both levels, fails on A1. R45 reused the stages of R43, so no `make signoff` of the current commit has yet run from an empty `build/`. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of c947832 with an empty HOME in 1,247 s beside R45, and from a fresh clone of bae7f02 in 1,143 s (R47). The commits after c947832 change records, documents and one route-repair change that was tried and reverted (b6f53cf, e51d511), and none of them changes an input of the build.
+For the current RTL, the release runs of commit 57f663c (R52) are the two commands of `make release`, on R43's A0 database with R45's record and on R50's A1 database with R51's record. A0 ended in **SIGNOFF PASS lce** (29 passed, the record among them), as its release R46 at de7fabd had. A1 ended in **SIGNOFF PASS lce_a1** (30 passed, the record among them), so both levels of the current RTL are released at 57f663c. The test command (`.ci/run`, which runs `make ci`) passed from a fresh clone of 57f663c with an empty HOME in 1,330 s (R53).
 
 No script or patch of an earlier ECO or metal change is left unused: the A1 respin (`eco/a1`, `flow/a1_rewire.tcl`) runs on the new database, and the flow's repair and swap stages are part of `make final`.
 
@@ -106,12 +106,12 @@ The figures rest on the fakeram macros' typical-only timing views, derated by 10
 
 - `make a1-spare-check` counts the spare cells of each A1 change against the limit of 30, finds no cell added, moved or resized, and compares the merged A0 and A1 GDS on every layer through M1; `make a1-spare-check-fails` shows it failing on a moved cell, an added M1 shape and a lowered limit.
 
-R45's `make signoff` ran these on the A0 databases of its sign-off: flow-check (49.9% utilization at placement), flow-check-fails, floorplan-fails, layout-check (`clk` skew 75.4 ps, macro skew 26.9 ps, insertion delay 259.8 to 352.6 ps), layout-check-fails, scan-sim (16 chains), scan-sim-fails, reset-sim, reset-sim-fails, the views of A0 with views-check and views-check-fails, and `make model` (three runs, no error). All passed. On A1, a1-spare-check passed (6 and 14 spare cells, no cell added, moved or resized, the layers through M1 unchanged) and a1-spare-check-fails showed each spoil failing; a1-views was not run.
+R45's `make signoff` ran these on the A0 databases of its sign-off: flow-check (49.9% utilization at placement), flow-check-fails, floorplan-fails, layout-check (`clk` skew 75.4 ps, macro skew 26.9 ps, insertion delay 259.8 to 352.6 ps), layout-check-fails, scan-sim (16 chains), scan-sim-fails, reset-sim, reset-sim-fails, the views of A0 with views-check and views-check-fails, and `make model` (three runs, no error). All passed. On R50's A1 database, beside R51, a1-spare-check passed (6 and 14 spare cells, no cell added, moved or resized, the layers through M1 unchanged) and a1-spare-check-fails showed each spoil failing. `make a1-views` wrote the A1 hand-off views, each Liberty model in a session of one corner, and their read-back passed (the clock-to-output of all 803 outputs falls from SS to TT to FF, and the SDC of each mode reads back with its clocks and ports).
 
 ## Open and known weaknesses
 
-- A1 is not signed off (R45). The respin routes its changed nets in a scratch session that holds every other net as special wiring, and that router does not see the 20 nm corner-to-corner rule of M2 and M3 against held wires, nor a kept pin via's pad against a held wire. Blockages over each round's markers, and a kept pad's A0 M2 given back where a marker meets it, closed R34 and R36, but on R43's layout six rounds left 7 markers: two new nets on adjacent input pins of one spare NOR2, a moved pin whose A0 segment ran on to its old driver, and a tie net (`signoff/pending`). The stage keeps its round with the fewest markers and does not stop on them, so sign-off's routing check judges the result.
-- No `make signoff` of the current commit has run from an empty `build/`. R43 built A0 in one clone, first at 9185f03 and then at b2288de, 2f8afcf and de7fabd, whose route-repair changes restarted it from that stage, and R45 reused those stages.
+- The A1 respin routes its changed nets in a scratch session that holds every other net as special wiring, and that router does not see the 20 nm corner-to-corner rule of M2 and M3 against held wires, nor a kept pin via's pad against a held wire. The rounds of the route stage work round this with blockages, pad patches, the changed nets of a spare cluster routed together and, where a marker comes back, nearby held nets routed again, and the rewire passes over spare gates whose kept tie via is trapped. These rules were found on R43's layout (R49), and on it the route needed seven of its eight rounds. On another layout the stage can still end with markers. It keeps its round with the fewest and does not stop on them, so sign-off's routing check judges the result.
+- No `make signoff` of the current commit has run from an empty `build/`, nor in one piece. R43 built A0 in one clone, first at 9185f03 and then at b2288de, 2f8afcf and de7fabd, whose route-repair changes restarted it from that stage, and R45 reused those stages. At 57f663c the A0 route-repair stage ran again and wrote R43's database byte for byte, so the later A0 stages and R45's A0 checks were not run again. A1 was built, signed off and checked by its own commands (R50, R51).
 - The DRC deck runs on a sample of the die's windows (106 of 528). On R43's layout the sign-off's draw and three further draws (R48) cover 239 of the 465 windows outside the notch; the 19 draws of R37 and R40 were of the earlier layout. A marker in a window that no draw took is not seen.
 - A configuration write is refused until the reservation table has retired every entry popped before the last write to `ENABLE0` or `ENABLE1`, whatever its log, so software that enables one log while others carry traffic can see `reg_err` on another log's configuration for a fetch-and-add round trip. The bench cannot see when the reservation unit takes a descriptor, so its model leaves that outcome free, and no test isolates the fence.
 - The bounds of `xport_cpl_ready` and of the failed flag while logs fail (12 cycles, T + 15) are derived from the RTL and were never reached in simulation. The bench applies the 12-cycle bound within 15 cycles of a failed completion on `xport_cpl`, and not after a failed fetch-and-add, whose log fails only when its rejection retires, so such a case would be reported against the 5-cycle bound. No bench run of R44 waited longer than 4 cycles, so the fifth cycle, in which a configuration register's context write delays a commit scan, is not exercised, and the added wait of at most max(0, 30 - k) cycles for a core register access after a management reset is derived only.
