@@ -972,7 +972,7 @@ The overrun flag starts from ``reject_end_of_log``, the registered end-of-log re
 A1 layout
 ~~~~~~~~~
 
-The A1 layout starts from the routed A0 database. The rewire takes for each gate the nearest free spare of its kind, and passes over a spare gate with a trapped input pin. Such a pin keeps its tie net's V1 via (below), and along that via's M2 track, between the pads of the neighbouring pins and the M2 of other nets, no M3 track over the row is free in the A0 route (``flow/a1_spare_access.py``, 28 of the 1,742 spare cells of R43's layout). The inputs of a NAND2 or NOR2 are swapped where each net then reaches its nearest other pin sooner. Only the nets whose pins changed are routed again, and the database, DEF and GDS are written as the A0 final stage writes them. The route runs in a session of its own, read from the DEF, in which every other net is a special net with its wiring as fixed shapes. The V1 vias of A0 on the pins of the changed nets stay, each with the net that its pin now belongs to, because their pads are part of M1. A pin without one gets a new V1 via whose M1 pad lies within the pin, and the router joins the vias from M2 and adds no V1 of its own. A pin with an M2 shape of its own is reached on M2. That router does not check the corner-to-corner rule of M2 and M3 against the held wiring, so each round is checked by the router's own check in the full database within 5 µm of each routed net's pins. A changed net in a marker is routed again in the next round, from the last round's result. A marker with a held net gets a routing blockage over it (widened by 40 nm), and a marker between changed nets alone gets none, since the blockage would take the room of their own pins. Where an M2 corner-spacing or minimum-area marker meets the pad of a kept A0 via, the pad gets back in the next round the M2 that A0's wire had over it (the wire's segments through the via, as wire, and the router's patches at the via), unless that M2 would touch another net. In A0 that M2 had lined the pad up with its neighbours (run R33) or given it its area (run R43). A held net moves only where a round routes it again: a signal net between cells whose M2 or M3 lies within 100 nm of a marker between changed nets that has come back, or that meets a kept pad whose M2 has already been given back. After eight rounds the stage keeps the round with the fewest markers, and those markers are left to the sign-off. The spare check holds each change to fewer than 30 spare cells, finds no cell added, moved or resized, and compares the A0 and A1 GDS on every layer through M1.
+The A1 layout starts from the routed A0 database. The rewire takes for each gate the nearest free spare of its kind, and passes over a spare gate with a trapped input pin. Such a pin keeps its tie net's V1 via (below), and along that via's M2 track, between the pads of the neighbouring pins and the M2 of other nets, no M3 track over the row is free in the A0 route (``flow/a1_spare_access.py``, 28 of the 1,742 spare cells of R43's layout). The inputs of a NAND2 or NOR2 are swapped where each net then reaches its nearest other pin sooner. Only the nets whose pins changed are routed again, and the database, DEF and GDS are written as the A0 final stage writes them. The route runs in a session of its own, read from the DEF, in which every other net is a special net with its wiring as fixed shapes. The V1 vias of A0 on the pins of the changed nets stay, each with the net that its pin now belongs to, because their pads are part of M1. A pin without one gets a new V1 via whose M1 pad lies within the pin, and the router joins the vias from M2 and adds no V1 of its own. A pin with an M2 shape of its own is reached on M2. That router does not check the corner-to-corner rule of M2 and M3 against the held wiring, so each round is checked by the router's own check in the full database within 5 µm of each routed net's pins. A changed net in a marker is routed again in the next round, from the last round's result, and takes the other changed nets of its spare clusters along, since the router does not check the corner rule against them while they are held. A marker with a held net gets a routing blockage over it (widened by 40 nm), and a marker between changed nets alone gets none, since the blockage would take the room of their own pins. Where an M2 corner-spacing or minimum-area marker meets the pad of a kept A0 via, the pad gets back in the next round the M2 that A0's wire had over it (the wire's segments through the via, as wire, and the router's patches at the via), unless that M2 would touch another net. In A0 that M2 had lined the pad up with its neighbours (run R33) or given it its area (run R43). A held net moves only where a round routes it again: a signal net between cells whose M2 or M3 lies within 100 nm of a marker between changed nets that has come back, or that meets a kept pad whose M2 has already been given back. After eight rounds the stage keeps the round with the fewest markers, and those markers are left to the sign-off. The spare check holds each change to fewer than 30 spare cells, finds no cell added, moved or resized, and compares the A0 and A1 GDS on every layer through M1.
 
 Verification
 ------------
